@@ -1,0 +1,197 @@
+Culantro-RPL design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+saw only the requirements and the plan. A second reading of the plan against
+the requirements followed, with the cases S1 to S5. Each row gives the failing
+case, its severity, the fix now in the specification or the reason for none,
+and the test or run that covers it. Test names are the testbench's runs
+(``+test=NAME``) described in the testbench notes, or the protocol models of
+the protocol-model document.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Numbering 0 to 1023 with the SRAM addressed by number mod 128: our
+       receiver NAKs the partner's first wrapped flit for ever, and flit 1
+       overwrites flit 897 in a full window.
+     - high
+     - Numbers 1 to 1023, distances mod 1023, a separate 7-bit slot index.
+     - TBD
+   * - O2
+     - NAK while a new flit is half accepted: the ingress waits for a replay,
+       the egress waits for beat 1, and the replay never starts.
+     - high
+     - A flit enters the egress only with both beats accepted; ready drops for
+       a replay only at a flit boundary.
+     - TBD
+   * - O3
+     - NAK to replay over 8 cycles with an SRAM write and a NOP in the way, and
+       a flit written after the NAK never replayed.
+     - high
+     - No new flit once the replay flag is set, the committed beat 1 writes
+       first, no NOP while a read is pending, replay to the live count, no
+       extra egress stage. Worst case 6 (7 during a replay).
+     - TBD
+   * - O4
+     - An ACK NOP started one cycle before a TL beat pushed TL to PHY latency
+       to 5, 6 with the planned transport stage.
+     - medium
+     - No transport stage. A complete flit that can start blocks an owed NOP
+       (see S2), so the worst case is 5.
+     - TBD
+   * - O5
+     - A repeated ACK was counted as an error after its first copy.
+     - low
+     - An ACK of A is a plain repeat.
+     - TBD
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - An ACK or NAK during a replay moved the read pointer after beat 0 and
+       split a flit.
+     - high
+     - Read-pointer jumps only at a flit boundary.
+     - TBD
+   * - L2
+     - The timer restarted only on retirement, so retraining came within about
+       30 ns, and link-down inside the first retrain.
+     - high
+     - The timer restarts on expiry and at a replay's last beat, and holds
+       with both counts during retraining; one replay after link-up.
+     - TBD
+   * - L3
+     - After a core reset following an even number of ring writes, the core
+       used default limits while the ring showed programmed ones.
+     - medium
+     - The core loads the limits once after ``rst_n``; the ring sends them once
+       after ``ring_rst_n``.
+     - TBD
+   * - L4
+     - A registered ready stayed high in the first reset cycle, and a TL that
+       continued a cut flit put every later flit out of phase.
+     - medium
+     - Ready is gated by the registered reset; after a reset a first beat with
+       last high is discarded (see S1).
+     - TBD
+   * - L5
+     - TL receive backpressure stopped ACK processing and escalated to
+       retraining on a healthy link.
+     - medium
+     - ``phy_rx_ready`` is high out of reset; a flit that cannot be taken is a
+       gap with a NAK owed, and its DLP is used.
+     - TBD
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The outline was sized from a placed cell count, giving 332 by 95 um in
+       place of about 309 by 88.
+     - high
+     - Outline from the synthesized base netlist at 44% and 3.5:1.
+     - TBD
+   * - B2
+     - With the receive logic in an east street, receive bits crossed a macro
+       pair on M6 alone, at 86 to 97% of its tracks.
+     - high
+     - A wide street over the PHY receive pins, bits assigned to macros by
+       position, pair positions from per-cut demand under about 70%.
+     - TBD
+   * - B3
+     - With three streets the westmost macro faced the core edge; the strip
+       under a macro cannot hold its port flops.
+     - medium
+     - Single macros at both core edges face inward, three pairs between;
+       port flops of pins under macros counted in the streets.
+     - TBD
+   * - B4
+     - Gated port registers arrived about 100 ps after ungated ones; ICGx1
+       slew; SRAM clock advance too small for the macro's 50 ps hold at the
+       fast corner.
+     - medium
+     - Balanced tree, gates at matched depth, ICGx2 per 128-bit slice, an own
+       x6 buffer per SRAM clock pin with at least 40 ps lead at the fast
+       corner.
+     - TBD
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a core reset with the TL idle, the plan's rule discarded the
+       TL's first whole flit (everything up to the first beat with last high),
+       which was then lost for good. The receiver did the same.
+     - high
+     - After a reset, the first beat accepted is discarded only if its last is
+       high. A first beat with last low is kept as beat 0.
+     - TBD
+   * - S2
+     - A flit waiting in the ingress (beat 1 missing, or no free slot) blocked
+       every NOP, so no ACK left; two such engines facing each other with full
+       buffers stalled until a replay timer expired.
+     - high
+     - An ingress flit holds back an owed NOP only with both beats accepted, a
+       free slot and no replay pending. Worst TL to PHY latency is 5.
+     - TBD
+   * - S3
+     - The end of a retrain request was undefined; a PHY whose link-up stays
+       high through recovery left the engine frozen for good.
+     - high
+     - The PHY holds link-up low through a retraining; the request falls once
+       link-up is seen low; the replay starts when it rises.
+     - TBD
+   * - S4
+     - Link-down could cut a flit at ``tl_rx`` in half, or deliver a beat after
+       link-down, by two readings of the plan.
+     - medium
+     - A flit already offered or partly accepted at ``tl_rx`` is completed;
+       later flits are discarded.
+     - TBD
+   * - S5
+     - The fourth replay raised the retrain request in place of being sent,
+       so only three replays went out; the count held through retraining made
+       the next round one replay long.
+     - medium
+     - Four replays, the request at the next trigger; the replay count clears
+       when the link returns.
+     - TBD

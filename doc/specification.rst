@@ -1,0 +1,321 @@
+Culantro-RPL specification
+==========================
+
+Culantro-RPL is the flit-mode replay and ACK/NAK engine of one PCIe 6.0 x16
+root port. On transmit it numbers each payload flit from the transaction layer
+(TL), keeps it in a replay buffer of eight SRAMs until the link partner
+acknowledges it, fills in the DLP bytes and sends it to the logical PHY. On
+receive it checks sequence numbers, drops duplicates and bad flits, raises NAKs,
+hands good in-order payload flits to the TL and passes the partner's ACK/NAK
+numbers to replay control. A register ring on its own clock carries the limits
+and error counters.
+
+The block is one flat partition in ASAP7, closed at 1.0625 GHz (941 ps). The
+processor places eight identical copies, one per x16 root port. The behaviour
+at the ports and registers, which the testbench checks, is in the Culantro-RPL
+interface document. This document explains how the block does it and why it is
+sized as it is.
+
+Two revisions come from this repository. The base revision has full go-back
+replay. The final revision adds selective replay inside the base's outline,
+pins, macro placement and power grid.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``culantro_rpl``
+   * - sign-off configurations
+     - ``signoff/culantro_rpl.toml`` (base), ``signoff/culantro_rpl_final.toml``
+       (final), both including ``signoff/culantro_rpl.limits.toml``
+   * - core clock
+     - ``clk``, 941 ps in ``func``, 10 ns in ``shift``
+   * - ring clock
+     - ``ring_clk``, 4 ns in ``func``, 10 ns in ``shift``, asynchronous to ``clk``
+   * - resets (synchronous, active low)
+     - ``rst_n`` (core), ``ring_rst_n`` (ring)
+   * - modes
+     - ``func``, ``shift``
+   * - sizing parameter
+     - ``READ_AHEAD_BEATS``, 2 or 3
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``rpl_ingress``
+     - TL transmit skid buffer, stamp stage with the next sequence number,
+       replay-buffer write
+   * - ``rpl_replay_buffer``
+     - eight ``rpl_sram`` wrappers around ``fakeram_256x128``; one 1,024-bit beat
+       is spread over the eight macros, 128 bits each
+   * - ``rpl_read_path``
+     - replay read pointer, SRAM read issue, read-ahead queue of
+       ``READ_AHEAD_BEATS`` beats in flops
+   * - ``rpl_egress``
+     - merge of replayed, new and NOP flits, DLP fill, PHY transmit skid buffer
+   * - ``rpl_rx_check``
+     - PHY receive register, beat-0 hold, sequence check, duplicate drop, NAK
+       raise, ACK/NAK extraction, TL receive buffer
+   * - ``rpl_replay_ctrl``
+     - sequence space, retire pointer, replay timer, replay and retrain counts,
+       retrain request and link-down
+   * - ``rpl_ring_node``
+     - register ring node on ``ring_clk``, limits and error counters, and both
+       clock-domain crossings
+   * - ``rpl_sync``, ``rpl_clock_gate``
+     - two-flop synchronizer and clock-gate wrappers
+
+Clocking and reset
+------------------
+
+``clk`` enters at the centre of the south edge, beside the PHY sideband pins,
+where a balanced tree has the shortest reach to both ends of the 300 um core.
+``ring_clk`` enters on the west edge and clocks only the ring node. The two are
+asynchronous. Every crossing goes through ``rpl_sync`` and is bounded by
+``set_max_delay`` of one core period with ``-ignore_clock_latency``.
+
+Both resets are synchronous. ``rst_n`` is registered once inside each unit, so
+each port group has its own copy near its pins, and every core flop resets from
+a copy. Each ready output is its skid's registered ready ANDed with the
+registered reset. The block therefore stops accepting transfers in the first
+cycle of reset, before any state is cleared, and is ready in the first cycle
+after the reset ends. The minimum lengths (4 ``clk`` cycles for ``rst_n``, 4
+``ring_clk`` cycles for ``ring_rst_n``) follow from the crossings: a ring reset
+withdraws the snapshot request, and the core's answer (two synchronizer stages,
+one compare, one toggle, at most 6 core cycles or 5.6 ns) must be back at the
+ring's synchronizer input before the ring leaves reset. Four ring cycles give
+16 ns.
+
+Transmit pipeline
+-----------------
+
+A beat moves one stage a cycle. With ``phy_tx_ready`` high and no replay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - beat 0 of flit F
+     - beat 1 of flit F
+   * - 0
+     - transfers at ``tl_tx``
+     -
+   * - 1
+     - ingress skid
+     - transfers at ``tl_tx``
+   * - 2
+     - stamp stage, SRAM write of {slot, 0}
+     - ingress skid
+   * - 3
+     - egress merge register
+     - stamp stage, SRAM write of {slot, 1}
+   * - 4
+     - PHY transmit register, at the port
+     - egress merge register
+   * - 5
+     -
+     - at the port, DLP filled
+
+The stamp stage holds beat 0 until beat 1 is in the skid behind it, so a flit
+enters the egress whole and its two beats leave in consecutive cycles. In
+sustained traffic this costs nothing, because beat 1 reaches the skid while
+beat 0 is in the stamp stage. The latency is 4 cycles against the limit of 5.
+
+The one exception is an owed NOP. The egress may start a NOP while the ingress
+holds only beat 0, because a flit that lacks beat 1 cannot carry the ACK itself
+and must not delay it. The NOP then takes the merge register for two cycles
+and the new flit follows, 5 cycles after its beat 0 transferred. A flit that
+holds both beats, has a free slot and no replay ahead of it always wins over
+an owed NOP, so the NOP never adds more than one flit time.
+
+We keep no spare transport stage between the merge register and the port,
+since with the NOP case the bench's worst case already reads 5.
+
+Receive pipeline
+----------------
+
+``phy_rx_ready`` is the registered reset alone, because the link cannot be held
+back. The verdict on a flit (good flag, sequence number, payload flag) is only
+known with beat 1, so beat 0 waits one stage in the beat-0 hold register. Then
+both beats go to the TL receive buffer in order, or both are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - beat 0
+     - beat 1
+   * - 0
+     - input register
+     - transfers at ``phy_rx``
+   * - 1
+     - beat-0 hold; verdict, written to the TL buffer
+     - input register; DLP decoded, ACK-retire loop
+   * - 2
+     - at ``tl_rx``
+     - written to the TL buffer
+   * - 3
+     -
+     - at ``tl_rx``
+
+The TL receive buffer holds three beats and its head drives ``tl_rx_*`` from
+flops. A flit is taken when at most one beat is waiting at its verdict. With
+``tl_rx_ready`` high the buffer never holds more than one beat at a verdict,
+so no flit is dropped for space and the rate is one flit every two cycles. We
+chose three entries over two so that the verdict reads only registered state
+and ``tl_rx_ready`` (376 ps into the cycle) reaches no enable.
+
+NAK to replay
+-------------
+
+With ``phy_tx_ready`` high, the worst case is a NAK that arrives just after a
+new flit has started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - the beat carrying the NAK transfers at ``phy_rx``
+   * - 1
+     - DLP decode and window compare; retire pointer and replay read pointer
+       updated at the end of the cycle (the ACK-retire loop)
+   * - 2
+     - replay flag set; the stamp stage launches no new flit; a beat 1 already
+       committed writes the SRAM
+   * - 3
+     - first replay read issued
+   * - 4
+     - read data (240 ps after the edge, with the 10% derate on the macro's
+       typical-only view) bypass the read-ahead queue into the merge register
+   * - 5
+     - replayed beat in the merge register
+   * - 6
+     - replayed beat at ``phy_tx``
+
+That is 6 of the 8 allowed cycles. No NOP starts while a replay read is
+pending, so a NOP can only be one that started before cycle 2, and it has
+left the merge register by cycle 5. A NAK during a replay waits for the flit
+boundary of the replayed flit in progress. Its beat 1 is already in the queue
+or in flight, so the restart costs at most one more cycle, 7 in all.
+
+Replay buffer and read path
+---------------------------
+
+The buffer holds 128 flits: 256 beats of 1,024 bits over eight 256x128
+single-port macros. The macro address is {slot, beat}, where the 7-bit slot
+index advances with each stored flit and travels with the sequence numbers.
+Slots are separate from sequence numbers because numbers run 1 to 1023 and
+wrap to 1, so a number modulo 128 would make flit 1 overwrite flit 897 in a
+full window. Beat 1 stores bytes 128 to 235 and the flit type, and the DLP is
+regenerated on every send.
+
+The port is written one beat a cycle in normal operation and read one beat a
+cycle during a replay. New flits stop while a replay is pending, so the two
+never compete except for one committed beat 1, which writes first.
+
+The read path issues a read only while queue entries plus reads in flight are
+below ``READ_AHEAD_BEATS``. A read issued in cycle t has its data in cycle
+t+1, which goes straight to the merge register when it can take it and into
+the queue otherwise. In a steady replay the merge register takes a beat every
+cycle, so at each issue decision one read is in flight and the queue is empty:
+1 < 2, and a read issues every cycle with ``READ_AHEAD_BEATS`` = 2 as with 3.
+When the PHY transmit skid stalls the merge register, the reads already in
+flight land in the queue, which needs exactly ``READ_AHEAD_BEATS`` entries.
+With 3, one more beat is ready when the stall ends, which hides the one-cycle
+restart of the issue. The testbench measures both values.
+
+Replay control
+--------------
+
+Replay control keeps the last acknowledged number A, the next number to
+assign, the stored count U (0 to 128) and the slots that go with them. Window
+distances are taken modulo 1023. The rules for ACK, NAK, selective NAK,
+repeats and ignored numbers are the interface document's ACK/NAK table. The
+ACK-retire loop decodes the DLP from the receive input register, compares the
+number with the window, and updates A, the retire slot, U and the replay read
+pointer, all in one cycle. The timer, replay count, retrain count, retrain
+handshake and link-down follow the interface document, section "Replay
+timer, retraining and link-down".
+
+Four full replays are sent without progress before the first retrain request,
+and each retrain round after the link returns again allows four. A retrain
+count that reaches ``RETRAIN_LIMIT`` raises ``phy_sb_link_down`` in place of the
+request.
+
+Register ring and crossings
+---------------------------
+
+The ring node passes 16-bit words with a latency of two ring cycles and acts on
+frames whose hop count is zero, so no node needs an identity strap. It holds
+``TIMER_LIMIT`` and ``RETRAIN_LIMIT`` in the ring domain. Eight 16-bit saturating
+counters count in the core domain.
+
+Limits cross to the core as held data qualified by a synchronized toggle. The
+ring toggles on every write to a limit and once after ``ring_rst_n``. The core
+loads both limits on each toggle it sees and once after ``rst_n``, as soon as
+its synchronizer has filled. So the limits in use never depend on how many
+writes came before a reset of either domain, which a toggle alone would get
+wrong after an even number of writes.
+
+Counters cross the other way through a request and acknowledge handshake. A
+write to ``SNAPSHOT`` toggles the request. The core copies all counters into a
+held snapshot and toggles its acknowledge. When the synchronized acknowledge
+equals the request, the ring loads its shadow copy from the held snapshot and
+clears the busy bit. Both toggles reset to zero, so a reset of either side
+leaves request and acknowledge equal once the other side has answered.
+
+Test and clock gating
+---------------------
+
+Every flop is scanned. The core domain carries 38 chains on ``clk`` of at most
+450 flops (a budget of 17,100), and the ring domain has two chains on
+``ring_clk``, so no chain mixes clocks. Scan flops are swapped in after the
+floorplan, and chains are stitched by location after a first global placement.
+
+Registers with an enable (skid entries, stamp stage, merge register, queue
+entries, beat-0 hold, TL receive buffer) are gated through ``rpl_clock_gate``,
+one kit ICG cell (ICGx2) per 128-bit slice, with the test enable on
+``scan_en``. In ``shift`` mode ``scan_en`` is held at 1 and both clocks are timed
+at 10 ns.
+
+Port timing budgets
+-------------------
+
+Port budgets count from the mean clock arrival at the registers. Every flit
+port is registered on both sides, so an input path is the port's budget plus
+wire to the first flop, and an output path is clock to output of the port flop
+plus wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - left in the 941 ps cycle, less 28 ps uncertainty
+   * - TL transmit in, TL receive out
+     - 376 ps
+     - 537 ps
+   * - PHY receive in, PHY transmit out
+     - 470 ps
+     - 443 ps
+   * - PHY sideband
+     - 420 ps
+     - 493 ps
+   * - ring in and out (``ring_clk``)
+     - 1,800 ps
+     - 2,172 ps of 4 ns
+
+The readies are the one exception to a pure flop: each is a flop ANDed with the
+registered reset.

@@ -1,0 +1,14 @@
+include = "signoff/culantro_rpl.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/culantro_rpl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/culantro_rpl_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
