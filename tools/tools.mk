@@ -91,3 +91,6 @@ $(EQ_WORK)/passed: $(EQ_WORK)/inputs.sha256
 	    grep -E 'Verdict' $$work/run.txt || tail -n 20 $$work/run.txt; \
 	    if [ $$status -ne 0 ]; then echo "equivalence of $(EQ_NETLIST) failed: exit $$status" >&2; exit 1; fi
 	@cp $< $@
+
+# simulator commands of the own checks
+include tools/checks.mk
