@@ -28,6 +28,7 @@ SDC_FUNC := constraints/culantro_rpl_func.sdc
 SIGNOFF_CONFIG := signoff/culantro_rpl.toml
 
 include tools/tools.mk
+include tests/checks.mk
 -include flow/layout.mk
 
 # targets that flow/layout.mk provides

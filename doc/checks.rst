@@ -1,0 +1,141 @@
+Own checks
+==========
+
+Besides the testbench and the sign-off, two project checks look at what the
+testbench cannot see: whether the resets bring every control output out of the
+unknown state, and whether the stitched scan chains shift as the layout lists
+them. Both run in the simulator in four states. They are make targets, and each
+has a bad input under ``tests/cases`` on which it is seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+     - passes when
+   * - ``make xcheck``
+     - reset check on the RTL and on a netlist, idle and with traffic
+       (``xcheck-rtl``, ``xcheck-netlist``)
+     - all four runs print ``XCHECK PASS`` and exit 0
+   * - ``make scan-check NETLIST=... CHAINS=...``
+     - shift of every chain of a stitched netlist
+     - the run prints ``SCAN PASS`` and exits 0
+   * - ``make check-cases NETLIST=... CHAINS=...``
+     - both checks on their bad inputs
+     - each check fails with the expected finding
+
+A run that does not reach its pass line, a missing file or a simulator error
+fails the target. Logs and generated files are kept in ``build/checks``.
+
+Cell models
+-----------
+
+The kit ships behavioural Verilog for its RVT cells only. ``tests/cell_models.py``
+writes ``build/checks/cells/asap7_cells.v`` from them at run time, with a copy
+of each cell for the L and SL suffixes. Netlists run without the specify blocks,
+so all gates have zero delay. We give each flop and latch output a delay of
+10 ps in that copy. A clock gate adds delta cycles but no time, so without the
+delay, whether a flop behind a gate sees data launched at the same edge would
+depend on the simulator's event order. (The runs of both checks on the
+synthesized netlist gave the same results without it.) The SRAM
+is the testbench's model (``tb/models``), which writes as the macro does. The
+kit's model ORs new data into the old word.
+
+Reset check
+-----------
+
+``tests/reset_xcheck_tb.sv`` drives the top through its ports, so the same
+testbench runs on the RTL and on a gate-level netlist. The netlist is the
+synthesized one unless ``XCHECK_NETLIST`` names another. All flops start
+unknown, and the testbench fails if the control outputs are already known
+before the first clock edge, because such a run proves nothing.
+
+Both resets are asserted from time 0 for their minimum length, ``rst_n`` for 4
+``clk`` edges and ``ring_rst_n`` for 4 ``ring_clk`` edges, with ``ring_clk``
+(4 ns) lagging ``clk`` by 1.3 ns. The other inputs are defined from time 0.
+``phy_tx_ready`` and ``tl_rx_ready`` are held low through the reset and 32
+cycles after it, so that a ready input cannot flush an unknown valid flop.
+
+Outputs are sampled in the middle of each cycle:
+
+* in each cycle after an edge that sampled ``rst_n`` low, ``tl_tx_ready``,
+  ``phy_rx_ready``, ``phy_tx_valid`` and ``tl_rx_valid`` must be 0, and
+  ``ring_out_valid`` must be 0 during the ring reset (interface, Resets);
+* after the resets, ``tl_tx_ready``, ``phy_tx_valid``, ``phy_tx_last``,
+  ``phy_sb_retrain_req``, ``phy_sb_link_down``, ``phy_rx_ready``,
+  ``tl_rx_valid``, ``tl_rx_last`` and ``ring_out_valid`` must be known in every
+  cycle;
+* the data of an offered beat must be known (``phy_tx_data``, ``tl_rx_data``,
+  ``tl_rx_type`` on beat 1, and ``ring_out_data``).
+
+Each target runs twice for 400 cycles. The idle run keeps all interfaces
+quiet. The traffic run sends six flits from the TL, seven flits from the
+partner (in order, an ACK, a bad flit, a NAK, a NOP and a duplicate) and five
+ring frames, with random readies. It fails if ``phy_tx``, ``tl_rx`` or the
+ring saw no transfer.
+
+Scan shift check
+----------------
+
+The layout's stitching writes the chain order file. Each chain has a header
+line and then its flops from ``scan_in`` to ``scan_out``, one indented name a
+line, as the layout database spells it (brackets escaped with a backslash)::
+
+   chain 0 clock clk length 394 from scan_in[0] to scan_out[0]
+     u_egress.g_merge\[0\].u_merge.q\[0\]$_DFF_P_
+     ...
+
+``tests/scan/scan_bench.py`` reads this file and the netlist. It stops with a
+message unless there are 40 chains in order, chains 0 to 37 on
+``clk`` and 38 and 39 on ``ring_clk`` (interface, Scan), each chain holds its
+stated length of at most 450 flops, each listed name is an ``SDFH`` instance
+listed once, and each flop of the netlist is a scan flop on a chain. It then
+writes the testbench ``build/checks/scan/scan_tb.sv``.
+
+In the testbench ``scan_en`` is 1, both clocks run at 10 ns, and all other
+inputs are 0. ``ring_clk`` lags ``clk`` by a quarter period, so a chain that
+strays into flops of the other clock shows a wrong length. Each chain shifts
+its own random pattern for 64 cycles more than the longest chain of its clock.
+From cycle L on, ``scan_out`` of a chain of length L must show the bit shifted
+in L cycles earlier, inverted when L is odd, because each ``SDFH`` stage
+inverts. This finds a wrong length, a broken or stuck stage and a second driver.
+A swap of two stages keeps the length, so in the last 32 cycles the ``QN`` of
+each flop is also compared with the value due at its listed place.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - finding
+   * - ``xcheck-case-valid-without-reset``
+     - ``tests/cases/xcheck_valid_without_reset.patch``: the egress's
+       ``main_valid`` flop, behind ``phy_tx_valid``, loses its reset
+     - ``phy_tx_valid is x`` from the first cycle after reset, in both runs
+   * - ``scan-check-case-cut``
+     - chain 20 tied low before stage 200 (``tests/cases/scan_mutant.py``)
+     - ``scan_out[20]`` differs from the pattern
+   * - ``scan-check-case-swap``
+     - stages 100 and 101 of chain 5 swapped
+     - the two flops hold the wrong values; ``scan_out`` still passes
+
+The scan cases change a copy of the netlist given as ``NETLIST``, so they need
+a stitched netlist and its chain file, as ``scan-check`` does.
+
+What the checks do not cover
+----------------------------
+
+The reset check tries one reset sequence, both resets together from power-up at
+their minimum length. A reset of one domain alone, or in the middle of traffic,
+is left to the testbench. It judges only the ports. An internal flop that stays
+unknown without reaching a port in these 400 cycles is not found, and the RTL
+run can hide an unknown behind an ``if`` that takes a branch on it, which the
+netlist run does not. Both runs are free of timing.
+
+The scan check covers shifting only. Capture with ``scan_en`` low, the timing
+and hold of the shift paths, the buffer tree of ``scan_en`` and test coverage
+are not checked. It trusts the chain file's clock names for the grouping and
+judges the clock domain only through the quarter-period lag.
