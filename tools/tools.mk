@@ -2,6 +2,9 @@
 
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
+# place and route; the picture and the floorplan check run in the open tool
+PNR ?= laypnr
+OPENROAD ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
