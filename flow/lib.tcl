@@ -1,0 +1,87 @@
+# Procs shared by the layout stages
+
+proc read_platform {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_slow_liberty
+}
+
+proc read_slow_liberty {} {
+  global platform
+  foreach vt {RVT LVT SLVT} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
+      if {[string match *FAKE* $lib]} {
+        continue
+      }
+      read_liberty $lib
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+}
+
+proc load_stage {name} {
+  global build
+  read_slow_liberty
+  read_db $build/$name.odb
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+proc set_slow_wire_rc {} {
+  global platform
+  source $platform/setRC.tcl
+  # M5 is what the clock trunks will use, not the platform's 51 ohm/um average
+  set_wire_rc -clock -layer M5
+  # The platform gives the supply layers no resistance, which stops power analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Ports that match each pattern in turn, buses in ascending bit order
+proc ports_in_order {patterns} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    lappend names [$bterm getName]
+  }
+  set ordered {}
+  foreach pattern $patterns {
+    set matched [lsearch -all -inline -glob $names $pattern]
+    lappend ordered {*}[lsort -dictionary $matched]
+  }
+  if {[llength $ordered] != [llength [lsort -unique $ordered]]} {
+    error "a port matches more than one pin pattern"
+  }
+  return $ordered
+}
+
+proc block_macros {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  set macros {}
+  foreach name [lsort -dictionary $names] {
+    lappend macros [$block findInst $name]
+  }
+  return $macros
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,204 @@
+# Scan: plain flops to their scan twins, then chains stitched by location
+
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [$block findNet scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+      continue
+    }
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for scan flops"
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# Clock port behind a flop, through clock gates, buffers and inverters
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [[$driver getInst] getMaster]
+    if {[regexp {^ICG} [$cell getName]]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} [$cell getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# A synchronizer's first stage: its D comes, through at most three gates, from a flop on another clock
+proc is_sync_first_stage {inst clocks} {
+  set own [dict get $clocks [$inst getName]]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth <= 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[is_flop $source]} {
+        if {[dict get $clocks [$source getName]] ne $own} {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# Flops of one clock cut into vertical slabs, one a chain, each walked up and down in narrow columns
+proc chain_order {flops chains} {
+  set flops [lsort -real -index 1 $flops]
+  set size [expr {int(ceil([llength $flops] / double($chains)))}]
+  set column 100
+  set result {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set slab [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+    set order {}
+    set upward 1
+    for {set first 0} {$first < [llength $slab]} {incr first $column} {
+      set part [lsort -real -index 2 [lrange $slab $first [expr {$first + $column - 1}]]]
+      if {!$upward} {
+        set part [lreverse $part]
+      }
+      lappend order {*}$part
+      set upward [expr {!$upward}]
+    }
+    lappend result $order
+  }
+  return $result
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc stitch_scan_chains {chain_file} {
+  global clock_chains chain_limit
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  set clocks [dict create]
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [clock_root $inst]
+    if {![dict exists $clock_chains $clock]} {
+      error "scan flop [$inst getName] is on clock '$clock', which has no chains"
+    }
+    dict set clocks [$inst getName] $clock
+    lassign [$inst getLocation] x y
+    dict lappend flops $clock [list $inst [microns $x] [microns $y]]
+  }
+
+  # scan_out is tied low in the netlist, so the tie cells go before the chains drive it
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver [driver_iterm $net]
+    if {$driver ne "NULL" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+  }
+
+  set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+  set file [open $chain_file w]
+  set index 0
+  foreach {clock chains} $clock_chains {
+    foreach order [chain_order [dict get $flops $clock] $chains] {
+      if {[llength $order] > $chain_limit} {
+        error "chain $index has [llength $order] flops"
+      }
+      set last [lindex $order end 0]
+      if {[is_sync_first_stage $last $clocks]} {
+        for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
+          if {![is_sync_first_stage [lindex $order $k 0] $clocks]} {
+            set moved [lindex $order $k]
+            set order [linsert [lreplace $order $k $k] end $moved]
+            break
+          }
+        }
+      }
+
+      set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+      set previous $scan_in
+      puts $file "chain $index clock $clock length [llength $order] from scan_in\[$index\] to scan_out\[$index\]"
+      foreach entry $order {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst QN]
+        puts $file "  [$inst getName]"
+      }
+
+      set tail [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
+      $tail setLocation {*}[[lindex $order end 0] getLocation]
+      $tail setPlacementStatus PLACED
+      [$tail findITerm A] connect $previous
+      [$tail findITerm Y] connect [[$block findBTerm "scan_out\[$index\]"] getNet]
+      incr index
+    }
+  }
+  close $file
+  puts "scan: $index chains written to $chain_file"
+}

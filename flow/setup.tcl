@@ -1,0 +1,50 @@
+# Culantro-RPL block settings, by stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(LAYOUT_BUILD)
+set netlist $::env(NETLIST)
+set func_sdc $::env(FUNC_SDC)
+source [file dirname [info script]]/lib.tcl
+
+# floorplan
+# Core from the synthesized base netlist with scan flops (doc Floorplan, Outline)
+set core_width 302.616
+set core_height 86.13
+set core_origin {1.08 2.43}
+set die_margin_top 1.35
+set row_site asap7sc7p5t
+
+# macros
+set macro_width 16.72
+set macro_height 84.0
+set pair_x {38.718 94.176 149.580}
+set macro_halo 1.5
+
+# pins
+set south_pin_order {
+  tl_tx_valid tl_tx_ready tl_tx_data* tl_tx_last tl_tx_type*
+  phy_tx_valid phy_tx_ready phy_tx_data* phy_tx_last
+  phy_sb_retrain_req phy_sb_link_up phy_sb_link_down clk
+  phy_rx_valid phy_rx_ready phy_rx_data* phy_rx_last phy_rx_good
+  tl_rx_valid tl_rx_ready tl_rx_data* tl_rx_last tl_rx_type*
+}
+set south_pin_layers {M5 M7}
+set west_pin_order {
+  ring_clk ring_rst_n ring_in_* ring_out_*
+  rst_n scan_en scan_in* scan_out*
+}
+set west_pin_layers {M4 M6}
+set west_pin_pitch 0.192
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement and routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.80
+
+# scan
+set clock_chains {clk 38 ring_clk 2}
+set chain_limit 450
