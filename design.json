@@ -45,14 +45,27 @@
     "files": [
       "tb/models/fakeram_256x128.sv",
       "tb/rpl_tb_pkg.sv",
+      "tb/rpl_tb_env.sv",
       "tb/culantro_rpl_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=nak +seed=2",
+      "+test=latency +seed=3",
+      "+test=wrap +seed=4",
+      "+test=timer +seed=5",
+      "+test=limits +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_ring +seed=8",
+      "+test=rx_backpressure +seed=9",
+      "+test=errors +seed=10",
+      "+test=phy_backpressure +seed=11",
+      "+test=ring +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/rpl_tb_pkg.sv",
