@@ -29,6 +29,7 @@ SIGNOFF_CONFIG := signoff/culantro_rpl.toml
 
 include tools/tools.mk
 include tests/checks.mk
+include tests/clocks.mk
 -include flow/layout.mk
 
 # targets that flow/layout.mk provides

@@ -139,3 +139,77 @@ The scan check covers shifting only. Capture with ``scan_en`` low, the timing
 and hold of the shift paths, the buffer tree of ``scan_en`` and test coverage
 are not checked. It trusts the chain file's clock names for the grouping and
 judges the clock domain only through the quarter-period lag.
+
+Clock tree and cell mix check
+-----------------------------
+
+``make check-clocks`` reads the routed block with the kit's LEFs and times it
+in OpenROAD at the slow (SS), typical (TT) and fast (FF) corners, each with
+its own Liberty views of every threshold voltage. The SRAM has a typical view
+only, which every corner reads. Each mode (``func``, ``shift``) has a session
+of its own with its SDC, and both run side by side. The parasitics are the
+sign-off extraction when ``CLOCKS_SPEF_DIR`` names its folder (one
+``CORNER.spef`` a corner), and are otherwise estimated from the placement with
+the platform's wire RC. The estimate is pessimistic for long clock wires, so
+figures for sign-off come from a run on the extraction, on the DEF that was
+extracted. The report goes to ``build/checks/clocks/report.txt`` and every
+figure is printed as a ``FIGURE`` line.
+
+A clock arrival is taken midway between the early and the late arrival, so
+the OCV derates of the SDC cancel. Flops are the edge-triggered registers of
+each clock. SRAMs and clock gates are not counted among them. Port registers
+are the flops at the end of a constrained path from a data input or at the
+start of one to an output, so the case analysis on ``scan_en`` keeps its
+fan-out out of the set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - measured
+     - fails when
+   * - insertion delay and skew
+     - min, mean and max arrival at the flops of ``clk`` and ``ring_clk``,
+       and max less min, at every corner and mode
+     - a flop has no arrival (reported only otherwise)
+   * - port registers
+     - largest distance of a port register's arrival from the mean of all
+       flops of its clock, in ps and in percent of the period
+     - it exceeds both 5% of the period and 30 ps, the sign-off window for
+       ASAP7
+   * - SRAM clock lead
+     - at FF, the mean arrival of the flops that launch into each SRAM's
+       ``addr_in``, ``we_in``, ``ce_in`` and ``wd_in`` less the arrival at
+       its ``clk``
+     - the lead is under 40 ps, or fewer than eight SRAMs are measured
+   * - SLVT share
+     - SLVT cells (``_SL``) over all standard cells of the netlist; fillers,
+       decaps and tap cells are left out
+     - above 25%, or the netlist has a cell of no kit library
+   * - netlist and layout
+     - standard cells in the netlist and in the DEF
+     - the counts differ
+
+A missing DEF, netlist, SDC or extraction, a flop or SRAM without an arrival,
+a mode session that stops before its last step, and an extraction that leaves
+a net without parasitics all fail the check. ``make test-check-clocks`` runs
+the check on two bad inputs and passes only when both fail with their
+finding. ``tests/cases/clocks_sram_late.py`` moves the clock pin of SRAM 0
+onto the leaf clock net with the most flops, and the SRAM lead of SRAM 0 must
+fail. ``tests/cases/clocks_slvt.sed`` turns every RVT cell of the netlist into
+its SLVT twin, and the SLVT share must fail. The cases run on estimated
+parasitics, because the changed DEF no longer matches the extraction.
+
+The check does not measure the utilization, which ``flow/check_floorplan.tcl``
+reports. It does not check clock slew, setup or hold slack, pulse width or the
+SRAM's hold at its pins, all of which the sign-off times. The skew it reports
+is the spread of arrivals over the whole clock, not the skew between launching
+and capturing flops of a path, and it gives no credit for common clock path
+pessimism. Flops clocked on the falling edge, latches and clock gates are
+left out of every figure. The SLVT share counts cells and not area.
+
+In ``shift`` the timer gives the flops behind the ICG cells only the falling
+edge of their clock once ``scan_en`` is held at 1, so they have no rising
+arrival and the shift session fails on them (seen on the routed block with the
+sign-off extraction). The check reports this as a failure and does not fall
+back to the functional arrivals.

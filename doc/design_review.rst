@@ -27,14 +27,14 @@ Ordinary operation
        overwrites flit 897 in a full window.
      - high
      - Numbers 1 to 1023, distances mod 1023, a separate 7-bit slot index.
-     - TBD
+     - Bench ``wrap``; models ``fault_slot_by_number``, ``fault_number_zero``.
    * - O2
      - NAK while a new flit is half accepted: the ingress waits for a replay,
        the egress waits for beat 1, and the replay never starts.
      - high
      - A flit enters the egress only with both beats accepted; ready drops for
        a replay only at a flit boundary.
-     - TBD
+     - Bench ``latency`` (TL pause at 13 offsets from a NAK) and ``nak``; model ``fault_half_flit_launch``.
    * - O3
      - NAK to replay over 8 cycles with an SRAM write and a NOP in the way, and
        a flit written after the NAK never replayed.
@@ -42,19 +42,19 @@ Ordinary operation
      - No new flit once the replay flag is set, the committed beat 1 writes
        first, no NOP while a read is pending, replay to the live count, no
        extra egress stage. Worst case 6 (7 during a replay).
-     - TBD
+     - Bench ``nak`` (worst ``nak_replay_cycles``); models ``pipeline_replay``, ``fault_fixed_range``, ``fault_nop_in_replay``, ``fault_stamp_in_replay``.
    * - O4
      - An ACK NOP started one cycle before a TL beat pushed TL to PHY latency
        to 5, 6 with the planned transport stage.
      - medium
      - No transport stage. A complete flit that can start blocks an owed NOP
        (see S2), so the worst case is 5.
-     - TBD
+     - Bench ``latency`` (worst ``tx_latency_cycles``); models ``pipeline_latency``, ``fault_latency_4``.
    * - O5
      - A repeated ACK was counted as an error after its first copy.
      - low
      - An ACK of A is a plain repeat.
-     - TBD
+     - Bench ``wrap`` (one-sided traffic, ``ACK_ERRORS`` stays 0); model ``fault_repeat_ack``.
 
 Limits, errors and mode changes
 -------------------------------
@@ -73,35 +73,35 @@ Limits, errors and mode changes
        split a flit.
      - high
      - Read-pointer jumps only at a flit boundary.
-     - TBD
+     - Bench ``nak`` (ACK and NAK at every beat of a replay, framing checker in every run); model ``fault_jump_mid_flit``.
    * - L2
      - The timer restarted only on retirement, so retraining came within about
        30 ns, and link-down inside the first retrain.
      - high
      - The timer restarts on expiry and at a replay's last beat, and holds
        with both counts during retraining; one replay after link-up.
-     - TBD
+     - Bench ``timer``.
    * - L3
      - After a core reset following an even number of ring writes, the core
        used default limits while the ring showed programmed ones.
      - medium
      - The core loads the limits once after ``rst_n``; the ring sends them once
        after ``ring_rst_n``.
-     - TBD
+     - Bench ``limits`` (expiry time after each reset, after one, two and three writes).
    * - L4
      - A registered ready stayed high in the first reset cycle, and a TL that
        continued a cut flit put every later flit out of phase.
      - medium
      - Ready is gated by the registered reset; after a reset a first beat with
        last high is discarded (see S1).
-     - TBD
+     - Bench ``reset_core`` and ``reset_ring`` (reset at every beat phase, transfer in the first cycle after); ``make xcheck``.
    * - L5
      - TL receive backpressure stopped ACK processing and escalated to
        retraining on a healthy link.
      - medium
      - ``phy_rx_ready`` is high out of reset; a flit that cannot be taken is a
        gap with a NAK owed, and its DLP is used.
-     - TBD
+     - Bench ``rx_backpressure``.
 
 Budgets
 -------
@@ -120,21 +120,21 @@ Budgets
        place of about 309 by 88.
      - high
      - Outline from the synthesized base netlist at 44% and 3.5:1.
-     - TBD
+     - Run r02 (outline from the synthesized netlist); the floorplan document, section on the outline.
    * - B2
      - With the receive logic in an east street, receive bits crossed a macro
        pair on M6 alone, at 86 to 97% of its tracks.
      - high
      - A wide street over the PHY receive pins, bits assigned to macros by
        position, pair positions from per-cut demand under about 70%.
-     - TBD
+     - ``make cut-demand`` (per-cut table, fails above 70%); runs r02 and r03 (forecast congestion).
    * - B3
      - With three streets the westmost macro faced the core edge; the strip
        under a macro cannot hold its port flops.
      - medium
      - Single macros at both core edges face inward, three pairs between;
        port flops of pins under macros counted in the streets.
-     - TBD
+     - ``make check-floorplan``; the placed picture of run r02.
    * - B4
      - Gated port registers arrived about 100 ps after ungated ones; ICGx1
        slew; SRAM clock advance too small for the macro's 50 ps hold at the
@@ -143,7 +143,7 @@ Budgets
      - Balanced tree, gates at matched depth, ICGx2 per 128-bit slice, an own
        x6 buffer per SRAM clock pin with at least 40 ps lead at the fast
        corner.
-     - TBD
+     - Runs r04 to r06 (clock tree); sign-off's clocks and slack checks on the routed block.
 
 Second reading
 --------------
@@ -164,7 +164,7 @@ Second reading
      - high
      - After a reset, the first beat accepted is discarded only if its last is
        high. A first beat with last low is kept as beat 0.
-     - TBD
+     - Bench ``reset_core`` (with and without the tail of a cut flit after the reset).
    * - S2
      - A flit waiting in the ingress (beat 1 missing, or no free slot) blocked
        every NOP, so no ACK left; two such engines facing each other with full
@@ -172,21 +172,21 @@ Second reading
      - high
      - An ingress flit holds back an owed NOP only with both beats accepted, a
        free slot and no replay pending. Worst TL to PHY latency is 5.
-     - TBD
+     - Bench ``latency`` and ``wrap`` (an owed ACK leaves within 24 cycles in every run, also with the window full); models ``fault_nop_behind_full``, ``fault_nop_behind_beat``.
    * - S3
      - The end of a retrain request was undefined; a PHY whose link-up stays
        high through recovery left the engine frozen for good.
      - high
      - The PHY holds link-up low through a retraining; the request falls once
        link-up is seen low; the replay starts when it rises.
-     - TBD
+     - Bench ``timer`` (link-up held low for 6 to 8 timer periods, the PHY retraining on its own).
    * - S4
      - Link-down could cut a flit at ``tl_rx`` in half, or deliver a beat after
        link-down, by two readings of the plan.
      - medium
      - A flit already offered or partly accepted at ``tl_rx`` is completed;
        later flits are discarded.
-     - TBD
+     - Bench ``timer`` (link-down with a flit half taken at ``tl_rx``).
    * - S5
      - The fourth replay raised the retrain request in place of being sent,
        so only three replays went out; the count held through retraining made
@@ -194,4 +194,4 @@ Second reading
      - medium
      - Four replays, the request at the next trigger; the replay count clears
        when the link returns.
-     - TBD
+     - Bench ``timer`` (four timer replays, then the request; one replay after the return).
