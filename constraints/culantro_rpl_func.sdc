@@ -69,12 +69,28 @@ set_input_delay {*}$core -min 0 [get_ports tl_rx_ready]
 set_output_delay {*}$core -max 376 $tl_rx_out
 set_output_delay {*}$core -min 0 $tl_rx_out
 
-# clk: core reset and scan
-set core_test_in [get_ports {rst_n scan_en scan_in*}]
+# clk: core reset and scan enable
+set core_test_in [get_ports {rst_n scan_en}]
 set_input_delay {*}$core -max 470 $core_test_in
 set_input_delay {*}$core -min 0 $core_test_in
-set_output_delay {*}$core -max 470 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# scan chains: 0 to 37 on clk, 38 and 39 on ring_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 38} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set ring_scan_in [get_ports {scan_in[38] scan_in[39]}]
+set ring_scan_out [get_ports {scan_out[38] scan_out[39]}]
+set_input_delay {*}$core -max 470 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 470 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 470 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 470 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # ring_clk: ring data and ring reset
 set ring_in [get_ports {ring_rst_n ring_in_valid ring_in_data*}]

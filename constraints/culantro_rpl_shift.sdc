@@ -33,13 +33,31 @@ set ring [at_mean_arrival ring_clk]
 
 # clk: flit ports, sideband, core reset and scan
 set core_in [get_ports {tl_tx_valid tl_tx_data* tl_tx_last tl_tx_type* phy_tx_ready phy_sb_link_up
-                        phy_rx_valid phy_rx_data* phy_rx_last phy_rx_good tl_rx_ready rst_n scan_en scan_in*}]
+                        phy_rx_valid phy_rx_data* phy_rx_last phy_rx_good tl_rx_ready rst_n scan_en}]
 set core_out [get_ports {tl_tx_ready phy_tx_valid phy_tx_data* phy_tx_last phy_sb_retrain_req phy_sb_link_down
-                         phy_rx_ready tl_rx_valid tl_rx_data* tl_rx_last tl_rx_type* scan_out*}]
+                         phy_rx_ready tl_rx_valid tl_rx_data* tl_rx_last tl_rx_type*}]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
+
+# scan chains: 0 to 37 on clk, 38 and 39 on ring_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 38} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set ring_scan_in [get_ports {scan_in[38] scan_in[39]}]
+set ring_scan_out [get_ports {scan_out[38] scan_out[39]}]
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 4000 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 4000 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # ring_clk: ring data and ring reset
 set ring_in [get_ports {ring_rst_n ring_in_valid ring_in_data*}]
