@@ -51,10 +51,12 @@ module culantro_rpl
   logic [SLOT_WIDTH-1:0]       retire_slot;
   logic [SEQ_WIDTH-1:0]        next_seq;
   logic [SLOT_WIDTH-1:0]       write_slot;
+  logic                        empty;
   logic                        full;
   logic                        full_predict;
   logic                        link_down;
   logic                        replay_start;
+  logic                        launch_risk;
   logic                        store;
 
   // received ACK/NAK and ACK state
@@ -66,9 +68,11 @@ module culantro_rpl
   logic [SEQ_WIDTH-1:0]        dlp_number;
   logic                        owed;
   logic                        dlp_fill;
+  logic                        nak_in_flight;
 
   // ingress to egress
   logic                        take_new;
+  logic                        egress_blocked;
   logic                        flit_ready;
   logic                        beat_one_ready;
   logic                        offer_next;
@@ -116,6 +120,8 @@ module culantro_rpl
     .tl_tx_type     (tl_tx_type),
     .replay_busy    (replay_busy),
     .link_down      (link_down),
+    .launch_risk    (launch_risk),
+    .egress_blocked (egress_blocked),
     .write_slot     (write_slot),
     .store          (store),
     .take           (take_new),
@@ -130,7 +136,9 @@ module culantro_rpl
   );
 
   // The ingress write and the replay read never meet, because a read waits out a pending write.
-  assign sram_address = write_enable ? write_address : read_address;
+  // A write is either a committed beat 1 (write_pending) or a new flit, which never starts while
+  // a replay is busy, so the address select needs no take from the egress.
+  assign sram_address = (write_pending || !replay_busy) ? write_address : read_address;
 
   rpl_replay_buffer u_replay_buffer (
     .clk          (clk),
@@ -152,6 +160,7 @@ module culantro_rpl
     .retire_seq        (retire_seq),
     .retire_slot       (retire_slot),
     .next_seq          (next_seq),
+    .empty             (empty),
     .replay_busy       (replay_busy),
     .write_pending     (write_pending),
     .read_issue        (read_issue),
@@ -186,6 +195,7 @@ module culantro_rpl
     .stamp_last        (stamp_last),
     .stamp_data        (stamp_data),
     .take_new          (take_new),
+    .egress_blocked    (egress_blocked),
     .next_seq          (next_seq),
     .full              (full),
     .full_predict      (full_predict),
@@ -207,6 +217,7 @@ module culantro_rpl
     .dlp_number        (dlp_number),
     .owed              (owed),
     .dlp_fill          (dlp_fill),
+    .nak_in_flight     (nak_in_flight),
     .nak_sent_event    (count_events[0])
   );
 
@@ -233,6 +244,7 @@ module culantro_rpl
     .dlp_number         (dlp_number),
     .owed               (owed),
     .dlp_fill           (dlp_fill),
+    .nak_in_flight      (nak_in_flight),
     .nak_received_event (count_events[1]),
     .bad_flit_event     (count_events[4]),
     .duplicate_event    (count_events[5])
@@ -254,10 +266,12 @@ module culantro_rpl
     .retire_slot        (retire_slot),
     .next_seq           (next_seq),
     .write_slot         (write_slot),
+    .empty              (empty),
     .full               (full),
     .full_predict       (full_predict),
     .link_down          (link_down),
     .replay_start       (replay_start),
+    .launch_risk        (launch_risk),
     .timer_limit        (timer_limit),
     .retrain_limit      (retrain_limit),
     .replay_event       (count_events[2]),

@@ -26,6 +26,7 @@ module rpl_egress
   input  logic                        stamp_last,
   input  logic [BEAT_WIDTH-1:0]       stamp_data,
   output logic                        take_new,
+  output logic                        egress_blocked,
 
   // replay control
   input  logic [SEQ_WIDTH-1:0]        next_seq,
@@ -53,6 +54,7 @@ module rpl_egress
   input  logic [SEQ_WIDTH-1:0]        dlp_number,
   input  logic                        owed,
   output logic                        dlp_fill,
+  output logic                        nak_in_flight,
   output logic                        nak_sent_event
 );
 
@@ -117,6 +119,7 @@ module rpl_egress
   logic                        main_free;
   logic                        main_load;
   logic                        spare_load;
+  logic                        spare_valid_next;
   logic [BEAT_WIDTH-1:DLP_LSB] dlp_field;
   logic [BEAT_WIDTH-1:0]       filled_data;
 
@@ -300,6 +303,8 @@ module rpl_egress
   assign spare_load = skid_push && !main_free;
   assign dlp_fill   = skid_push && merge_last;
 
+  assign spare_valid_next = spare_load || (spare_valid && !phy_tx_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       main_valid  <= 1'b0;
@@ -309,8 +314,8 @@ module rpl_egress
       spare_copy  <= '0;
     end else begin
       main_valid  <= main_load || (main_valid && !phy_tx_ready);
-      spare_valid <= spare_load || (spare_valid && !phy_tx_ready);
-      spare_copy  <= {SLICES{spare_load || (spare_valid && !phy_tx_ready)}};
+      spare_valid <= spare_valid_next;
+      spare_copy  <= {SLICES{spare_valid_next}};
       if (main_load) begin
         main_last <= spare_valid ? spare_last : merge_last;
       end
@@ -341,6 +346,15 @@ module rpl_egress
       .q       (spare_data[LOW +: SLICE_WIDTH])
     );
   end
+
+  // The merge register may not take a new flit in the next cycle: the transmit skid fills, or
+  // a NOP holds it. Only registered state and phy_tx_ready go in, since the ingress reads this
+  // for tl_tx_ready.
+  assign egress_blocked = spare_valid_next || (select_nop && !(mid && merge_can_load));
+
+  // a filled NAK beat that the PHY has not taken yet
+  assign nak_in_flight = (main_valid && main_last && (main_data[ACK_KIND_LSB +: 2] == KIND_NAK))
+                      || (spare_valid && spare_last && (spare_data[ACK_KIND_LSB +: 2] == KIND_NAK));
 
   assign phy_tx_valid = main_valid && rst_q;
   assign phy_tx_last  = main_last;

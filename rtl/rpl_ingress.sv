@@ -3,6 +3,8 @@
 // when beat 1 already waits at the skid head, so a flit is never left half sent. The stamp
 // stage writes each beat to the SRAM as the egress takes it, and beat 1 of a flit whose beat 0
 // was taken (a committed beat) is always taken next, even during a replay or after link-down.
+// tl_tx_ready only falls between flits: a new beat 0 is taken only when its beat 1 is sure to
+// find room, and during a replay a new beat 0 waits in the skid.
 module rpl_ingress
   import rpl_pkg::*;
 (
@@ -20,6 +22,8 @@ module rpl_ingress
   // replay control
   input  logic                     replay_busy,
   input  logic                     link_down,
+  input  logic                     launch_risk,
+  input  logic                     egress_blocked,
   input  logic [SLOT_WIDTH-1:0]    write_slot,
   output logic                     store,
 
@@ -42,7 +46,7 @@ module rpl_ingress
   // skid
   logic                  ready_q;
   logic                  expect_beat_one;
-  logic [1:0]            skid_count;
+  logic [1:0]            entry_valid;
   logic                  skid_head;
   logic                  skid_tail;
   logic [SLICES-1:0]     skid_head_copy;
@@ -64,9 +68,11 @@ module rpl_ingress
   logic                  abandon;
   logic                  leave;
   logic                  stamp_load;
-  logic [1:0]            count_after_pop;
-  logic [1:0]            skid_count_next;
+  logic [1:0]            entry_kept;
+  logic [1:0]            entry_valid_next;
   logic                  expect_beat_one_next;
+  logic                  beat_zero_waiting;
+  logic                  hold_boundary;
   logic                  head_valid_next;
   logic                  head_last_next;
   logic                  stamp_beat_zero_next;
@@ -90,7 +96,7 @@ module rpl_ingress
   assign push        = accept && !link_down && (expect_beat_one || !tl_tx_last);
 
   // stamp stage
-  assign head_valid     = (skid_count != 2'd0);
+  assign head_valid     = entry_valid[0] || entry_valid[1];
   assign head_last      = entry_last[skid_head];
   assign flit_ready     = stamp_valid && !stamp_last && head_valid && head_last;
   assign beat_one_ready = stamp_valid && stamp_last && stamp_committed;
@@ -102,7 +108,9 @@ module rpl_ingress
   assign abandon = link_down && stamp_valid && !stamp_committed;
   assign leave   = take || orphan || stray || abandon;
 
-  assign stamp_load = head_valid && !link_down && (!stamp_valid || leave);
+  // A new beat 0 waits in the skid while a replay is pending or running, so that no new flit
+  // is ready to take the SRAM port in front of the first replay read.
+  assign stamp_load = head_valid && !link_down && (!stamp_valid || leave) && (head_last || !replay_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -124,23 +132,31 @@ module rpl_ingress
   assign write_address = {write_slot, stamp_last};
   assign store         = take && stamp_last;
 
-  // skid
-  assign count_after_pop      = skid_count - 2'(stamp_load);
-  assign skid_count_next      = link_down ? 2'd0 : count_after_pop + 2'(push);
+  // skid, one valid bit an entry
+  assign entry_kept[0]        = entry_valid[0] && !(stamp_load && !skid_head);
+  assign entry_kept[1]        = entry_valid[1] && !(stamp_load && skid_head);
+  assign entry_valid_next[0]  = !link_down && (entry_kept[0] || entry_write[0]);
+  assign entry_valid_next[1]  = !link_down && (entry_kept[1] || entry_write[1]);
   assign expect_beat_one_next = accept ? !tl_tx_last : expect_beat_one;
+
+  // At a flit boundary a new beat 0 is taken only if the flit waiting ahead of it is sure to
+  // leave in the next cycle. Otherwise a replay could hold that flit for its whole length and
+  // leave no room for beat 1.
+  assign beat_zero_waiting = (stamp_valid && !stamp_last) || (head_valid && !head_last);
+  assign hold_boundary     = replay_busy || link_down || (beat_zero_waiting && (launch_risk || egress_blocked));
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       ready_q         <= 1'b1;
       expect_beat_one <= 1'b0;
-      skid_count      <= '0;
+      entry_valid     <= '0;
       skid_head       <= 1'b0;
       skid_tail       <= 1'b0;
       skid_head_copy  <= '0;
     end else begin
-      ready_q         <= (skid_count_next != 2'd2) && !((replay_busy || link_down) && !expect_beat_one_next);
+      ready_q         <= !(entry_valid_next[0] && entry_valid_next[1]) && !(hold_boundary && !expect_beat_one_next);
       expect_beat_one <= expect_beat_one_next;
-      skid_count      <= skid_count_next;
+      entry_valid     <= entry_valid_next;
       if (stamp_load) begin
         skid_head      <= !skid_head;
         skid_head_copy <= ~skid_head_copy;
@@ -154,7 +170,7 @@ module rpl_ingress
   // offer for the next cycle: beat 0 in the stamp stage with beat 1 at the skid head
   always_comb begin
     stamp_beat_zero_next = stamp_load ? !head_last : (stamp_valid && !leave && !stamp_last);
-    if (count_after_pop != 2'd0) begin
+    if (entry_kept != 2'b00) begin
       head_valid_next = 1'b1;
       head_last_next  = entry_last[skid_head ^ stamp_load];
     end else begin

@@ -18,6 +18,7 @@ module rpl_read_path
   input  logic [SEQ_WIDTH-1:0]     retire_seq,
   input  logic [SLOT_WIDTH-1:0]    retire_slot,
   input  logic [SEQ_WIDTH-1:0]     next_seq,
+  input  logic                     empty,
   output logic                     replay_busy,
 
   // SRAM port, shared with the ingress write
@@ -94,11 +95,12 @@ module rpl_read_path
   assign issue_seq  = jump ? retire_seq : pointer_seq;
   assign issue_slot = jump ? retire_slot : pointer_slot;
 
-  // read issue
-  assign running   = pending || active;
-  assign flit_left = (issue_seq != next_seq);
-  assign stop      = link_down && boundary;
-  assign credit    = ((COUNT_WIDTH + 1)'(queue_count) + (COUNT_WIDTH + 1)'(flight_valid)) < (COUNT_WIDTH + 1)'(READ_AHEAD_BEATS);
+  // Read issue. A jump reads from retire_seq, which has a flit left unless the window is empty,
+  // so next_seq meets no compare behind the issue_seq select.
+  assign running      = pending || active;
+  assign flit_left    = jump ? !empty : (pointer_seq != next_seq);
+  assign stop         = link_down && boundary;
+  assign credit       = ((COUNT_WIDTH + 1)'(queue_count) + (COUNT_WIDTH + 1)'(flight_valid)) < (COUNT_WIDTH + 1)'(READ_AHEAD_BEATS);
   assign read_issue   = !stop && credit && !write_pending && (pointer_beat || (running && flit_left));
   assign read_address = {issue_slot, pointer_beat};
 

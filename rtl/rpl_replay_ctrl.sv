@@ -28,10 +28,12 @@ module rpl_replay_ctrl
   output logic [SLOT_WIDTH-1:0] retire_slot,
   output logic [SEQ_WIDTH-1:0]  next_seq,
   output logic [SLOT_WIDTH-1:0] write_slot,
+  output logic                  empty,
   output logic                  full,
   output logic                  full_predict,
   output logic                  link_down,
   output logic                  replay_start,
+  output logic                  launch_risk,
 
   // ring limits and counter events
   input  logic [15:0]           timer_limit,
@@ -54,9 +56,10 @@ module rpl_replay_ctrl
   logic [2:0]            replay_count;
   logic [3:0]            retrain_count;
   logic [15:0]           timer;
+  logic                  timer_reached;
 
   // register-only terms, ready early in the cycle
-  logic                  empty;
+  logic                  one_slot_left;
   logic                  window_plain;
   logic                  selective_window_plain;
   logic [SLOT_WIDTH-1:0] slot_offset_less_one;
@@ -99,7 +102,12 @@ module rpl_replay_ctrl
   logic                  link_rise;
   logic                  counting;
   logic [15:0]           timer_increment;
+  logic [16:0]           timer_plus_one;
+  logic [16:0]           timer_plus_two;
+  logic                  timer_clear;
+  logic                  reached_next;
   logic                  expiry;
+  logic                  nearly_full;
   logic                  trigger;
   logic [2:0]            replay_base;
   logic [3:0]            retrain_base;
@@ -114,7 +122,7 @@ module rpl_replay_ctrl
 
   // register-only terms
   assign empty                  = (retire_seq == next_seq);
-  assign full                   = !empty && (retire_slot == write_slot);
+  assign one_slot_left          = (write_slot + 7'd1 == retire_slot);
   assign window_plain           = (retire_seq <= last_seq);
   assign selective_window_plain = (retire_seq <= next_seq);
   assign slot_offset_less_one   = slot_offset - 7'd1;
@@ -193,7 +201,12 @@ module rpl_replay_ctrl
       last_seq    <= SEQ_LAST;
       next_seq    <= 10'd1;
       write_slot  <= '0;
+      full        <= 1'b0;
     end else begin
+      // Full is kept as a flag, so that no launch waits on a compare of the window ends. At
+      // most one flit is stored a cycle, and it cannot retire in that cycle.
+      full <= !retire && (full || (store && one_slot_left));
+
       if (ack_retire || nak_retire) begin
         ack_seq     <= ack_number;
         retire_seq  <= number_plus_one;
@@ -217,18 +230,38 @@ module rpl_replay_ctrl
   assign link_ok   = link_up_q && !retrain_request && !link_down;
   assign link_rise = link_up_q && !link_up_previous;
 
-  // replay timer
+  // Replay timer. The limit compare is registered: timer_reached says that this cycle's count
+  // reaches or passes the limit, so the expiry cycle is the same as with a compare in the cycle.
+  // A new limit is compared from the cycle after it arrives, so a limit written below the
+  // running count expires one cycle after it is in use.
   assign counting        = !empty && !replay_busy && link_ok;
   assign timer_increment = timer + 16'd1;
-  assign expiry          = counting && (timer_increment == timer_limit);
+  assign timer_plus_one  = {1'b0, timer} + 17'd1;
+  assign timer_plus_two  = {1'b0, timer} + 17'd2;
+  assign expiry          = counting && timer_reached;
+  assign timer_clear     = retire || expiry || replay_busy;
+
+  always_comb begin
+    if (timer_clear) begin
+      reached_next = (timer_limit <= 16'd1);
+    end else if (counting) begin
+      reached_next = (timer_plus_two >= {1'b0, timer_limit});
+    end else begin
+      reached_next = (timer_plus_one >= {1'b0, timer_limit});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      timer <= '0;
-    end else if (retire || expiry || replay_busy) begin
-      timer <= '0;
-    end else if (counting) begin
-      timer <= timer_increment;
+      timer         <= '0;
+      timer_reached <= 1'b0;
+    end else begin
+      timer_reached <= reached_next;
+      if (timer_clear) begin
+        timer <= '0;
+      end else if (counting) begin
+        timer <= timer_increment;
+      end
     end
   end
 
@@ -281,6 +314,12 @@ module rpl_replay_ctrl
       end
     end
   end
+
+  // A new flit waiting in the ingress may not launch in the next cycle: a replay or link-down
+  // may start in this one, or the window is one slot from full. Registered terms only, because
+  // tl_tx_ready is computed from it.
+  assign nearly_full = full || one_slot_left;
+  assign launch_risk = use_nak || use_selective_nak || expiry || link_rise || nearly_full;
 
   assign phy_sb_retrain_req = retrain_request;
   assign phy_sb_link_down   = link_down;

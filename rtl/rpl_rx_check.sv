@@ -37,6 +37,7 @@ module rpl_rx_check
   output logic [SEQ_WIDTH-1:0]  dlp_number,
   output logic                  owed,
   input  logic                  dlp_fill,
+  input  logic                  nak_in_flight,
 
   // counter events
   output logic                  nak_received_event,
@@ -159,7 +160,10 @@ module rpl_rx_check
   // After link-down a good payload flit changes no receive state, but its ACK/NAK is still used.
   assign deliver   = good && payload && !link_down && in_order && room;
   assign gap       = good && payload && !link_down && !duplicate && !(in_order && room);
-  assign nak_event = (bad || gap) && nak_armed;
+  // A NAK still owed, or filled but not yet taken by the PHY, covers a new bad flit or gap,
+  // which then owes nothing. The NAK is disarmed when it is filled, not when it is owed, so a
+  // delivery that comes after the fill re-arms it.
+  assign nak_event = (bad || gap) && nak_armed && !nak_owed && !nak_in_flight;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -181,7 +185,7 @@ module rpl_rx_check
       nak_owed <= nak_event || (nak_owed && !dlp_fill);
       if (deliver) begin
         nak_armed <= 1'b1;
-      end else if (nak_event) begin
+      end else if (nak_owed && dlp_fill) begin
         nak_armed <= 1'b0;
       end
     end
