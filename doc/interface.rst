@@ -263,8 +263,15 @@ Full replay
 A replay sends every stored unacknowledged flit again, oldest first, with its
 original sequence number and type and a fresh DLP. It runs to the live count of
 stored flits, so a flit whose beat 1 is written after the replay started is
-sent too. While a replay is pending or running, no new flit starts and
-``tl_tx_ready`` falls at the next flit boundary of ``tl_tx``.
+sent too. While a replay is pending or running, no new flit starts, a new
+beat 0 waits in the ingress skid, and ``tl_tx_ready`` falls at the next flit
+boundary of ``tl_tx``.
+
+``tl_tx_ready`` never falls between the two beats of a flit. At a flit
+boundary it may also be low for a cycle or two while a whole flit waits in the
+ingress and may not start in the next cycle: when a NAK arrives, the timer
+expires, the link returns, the window is one slot from full, the PHY transmit
+skid is full, or a NOP holds the merge register.
 
 From a NAK at ``phy_rx`` to the first replayed beat at ``phy_tx``, with
 ``phy_tx_ready`` high, takes 5 or 6 cycles and at most 8 (``nak_replay_cycles``,
@@ -289,9 +296,13 @@ Replay timer, retraining and link-down
 The replay timer counts cycles while flits are unacknowledged (U > 0), no
 replay is running, ``phy_sb_retrain_req`` is low, ``phy_sb_link_up`` is high and
 ``phy_sb_link_down`` is low. It restarts from zero on any retirement, on its own
-expiry and when the last beat of a replay enters the egress. It expires after
-``TIMER_LIMIT`` cycles of counting, counts the expiry in ``TIMER_EXPIRIES`` and
-triggers a full replay.
+expiry and when the last beat of a replay enters the egress. It expires when
+its count reaches or passes ``TIMER_LIMIT``, counts the expiry in
+``TIMER_EXPIRIES`` and triggers a full replay. A limit lowered below the running
+count therefore expires in the cycle after the new limit is in use. The restart
+at the end of a replay happens when its last beat enters the egress merge
+register, so a PHY stall after that point shortens the interval seen at
+``phy_tx``.
 
 A replay trigger is a NAK that leaves stored flits, a timer expiry, or the
 return of the link (below). The replay count counts replays without progress.
@@ -322,9 +333,11 @@ it rises:
 
 * ``tl_tx_ready`` falls at the next flit boundary of ``tl_tx``. A flit whose
   beat 0 was accepted has its beat 1 accepted and discarded.
-* The stored flits are abandoned. No replay or new flit starts, and the timer
-  stops. A flit already started at ``phy_tx`` completes. NOP flits still carry
-  ACKs.
+* The stored flits are abandoned. No replay or new flit enters the egress,
+  and the timer stops. A flit already in the egress still leaves, so at most
+  one payload flit is first presented at ``phy_tx`` after link-down rises. With
+  ``phy_tx_ready`` high it starts in the first cycle after the rise. NOP flits
+  still carry ACKs.
 * Nothing more is delivered to the TL. A flit already offered or partly
   accepted at ``tl_rx`` is completed, so the TL must take its remaining beat.
   Later flits are discarded. ``phy_rx_ready`` stays high.
@@ -362,7 +375,9 @@ of a dropped flit are discarded, so the TL never sees a duplicate, a gap or
 half a flit.
 
 NAK owed. A bad flit or a gap makes one NAK owed, with number R, unless a NAK
-has already been sent since the last in-order delivery. The NAK goes out in
+has already been sent since the last in-order delivery, or one is owed, or a
+NAK flit is filled and still waits for the PHY. A NAK counts as sent when its
+DLP is filled, as beat 1 enters the PHY transmit skid. The NAK goes out in
 exactly one flit, counted in ``NAKS_SENT``. Later flits carry an ACK of R
 until the next in-order delivery, which re-arms the NAK. An owed NAK is never
 dropped for an ACK.
