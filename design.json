@@ -74,7 +74,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/setup.tcl",
     "sdc": [
       "constraints/culantro_rpl_func.sdc"
     ]
