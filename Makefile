@@ -36,7 +36,7 @@ include tests/clocks.mk
 LAYOUT_PLACE_TARGET ?= place-global
 LAYOUT_CHECK_TARGET ?= check-targets
 
-.PHONY: synth eq early bench model ci
+.PHONY: synth eq early bench model ci signoff
 
 synth: $(SYNTH_NETLIST)
 	@cat $(SYNTH_DIR)/excerpt.txt $(SYNTH_REPORT)
@@ -66,3 +66,19 @@ ci:
 	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early EARLY=$(PLACED_DEF)
 	$(MAKE) $(LAYOUT_CHECK_TARGET)
+	$(MAKE) test-check-floorplan check-cases
+
+# Whole sign-off from the committed files: every stage to GDS, the sign-off command, then the
+# project's own checks. Every part runs; the target fails if any of them failed.
+SIGNOFF_OUT := build/signoff/culantro_rpl
+
+signoff:
+	@$(call need,signoff)
+	$(MAKE) final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-check NETLIST=build/layout/final.v CHAINS=build/layout/scan_chains.txt || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-clocks CLOCKS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	exit $$status
