@@ -319,3 +319,52 @@ plus wire.
 
 The readies are the one exception to a pure flop: each is a flop ANDed with the
 registered reset.
+
+Size
+----
+
+The first synthesis of the full design (``make synth``, 941 ps, slow corner)
+counts 32,783 cells and 15,143 flops at ``READ_AHEAD_BEATS`` = 3, against the
+plan's bottom-up estimate of about 25,000 cells and 15,300 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - plan
+   * - ``rpl_ingress`` (TL skid, stamp stage)
+     - 3,092
+     - 3,100
+   * - ``rpl_read_path`` (queue of 3 beats)
+     - 3,146
+     - 3,100
+   * - ``rpl_egress`` (merge, PHY skid)
+     - 3,148
+     - 3,100
+   * - ``rpl_rx_check`` (input, hold, TL buffer of 3)
+     - 5,163
+     - 5,150
+   * - ``rpl_replay_ctrl`` and ``rpl_ring_node``
+     - 578
+     - 800
+
+The flop count is where the plan put it. The cell count is higher because
+the only scan-ready flops of the kit have an inverted output, and synthesis
+keeps each register's stored polarity, which costs about 9,400 inverters.
+The standard-cell area is 5,989 um2, or 7,092 um2 with every flop counted as
+its scan twin, close to the plan's 7,050 um2.
+
+``READ_AHEAD_BEATS`` = 2 gives 30,836 cells and 14,095 flops. The placed and
+routed block at 3 holds about 44,000 cells (runs r05 and later in the run
+table), and 2 would take it about 2,000 further from the planned 48,000, so
+we keep 3. Throughput and the replay bound are the same at both values, as
+the testbench measures.
+
+Outline
+-------
+
+The outline is set from the measured base netlist at 44% utilization and
+3.5:1, as the floorplan document derives: a core of 309.744 by 88.290 um
+(27,348 um2) in a die of 311.904 by 92.070 um. Both revisions keep it, with
+its pins, macro places and power grid.
