@@ -2,40 +2,55 @@ Floorplan
 =========
 
 Culantro-RPL is one flat block with eight fakeram_256x128 SRAMs standing in a row under its north
-edge and every flit port on its south edge. The layout scripts are in ``flow/`` and are run by
-``make floorplan``, ``make place-global`` and ``make place``. The settings are in
-``flow/setup.tcl``, by stage.
+edge and every flit port on its south edge. The layout scripts are in ``flow/`` and are run from
+``flow/layout.mk``, one stage a target, each leaving a database and a DEF in ``build/layout``:
 
-The figures on this page come from a development netlist with the block's ports, the eight SRAMs,
-15,183 flops arranged as in the plan (ingress, read-ahead queue, egress, receive path, control and
-ring) and 6,522 um2 of cells after scan replacement. They are recomputed when the synthesized base
-netlist replaces it, with ``make outline`` for the outline and ``flow/cut_demand.py --choose`` for
-the pair positions.
+==================  =====================  ==============================================
+target              database               step
+==================  =====================  ==============================================
+``floorplan``       ``2_floorplan``        outline, macros, pins, taps, power grid, scan flops
+``place-global``    ``3_global``           global placement, scan chains, placed netlist
+``place``           ``3_place``            repair, legal placement, congestion, picture
+``cts``             ``4_cts``              clock trees, SRAM clocks, setup and hold repair
+``global-route``    ``5_1_grt``            global route and repair on routed wires
+``route``           ``5_2_route``          detailed route, antenna check
+``fill``            ``5_3_fill``           filler cells, supply connections
+``eco``             ``6_eco``              router DRC pass, timing repair on extracted wires
+``final``           ``final``              final database, DEF and netlist, GDS, picture
+==================  =====================  ==============================================
+
+A stage is run again when the content of its inputs changes (scripts, settings, constraints, the
+database before it and the version of the router), not when only their dates do. The settings are
+in ``flow/setup.tcl``, by stage. The figures on this page name the run in ``runs/`` that made them
+(``runs/runs.csv`` has all of them). The RTL changed during this work, so the runs do not all have
+the same netlist: the outline comes from the first synthesized netlist (32,760 cells, 15,141 flops,
+106 clock gates), and run r21 from a later one (32,783 cells, 15,143 flops).
 
 Outline
 -------
 
 The core holds the SRAMs plus the synthesized base netlist, with every flop counted as its scan
-flop, at 44% utilization:
+flop, at 44% utilization. ``make outline`` measures 7,091.8 um2 of cells:
 
 .. math::
 
    A_{core} = 8 \times 16.72 \times 84 + \frac{A_{cells}}{0.44}
-            = 11{,}235.8 + \frac{6{,}522.5}{0.44} = 26{,}059.8\ \mu m^2
+            = 11{,}235.8 + \frac{7{,}091.8}{0.44} = 27{,}353.5\ \mu m^2
 
-At 3.5:1 that is 86.29 um high. The height is snapped to whole rows (0.27 um) such that the core
+At 3.5:1 that is 88.40 um high. The height is snapped to whole rows (0.27 um) such that the core
 top also lies on the 0.048 um M4 grid, because the SRAMs sit flush with the core top and their pins
 must meet the M4 tracks. With the core starting 9 rows (2.43 um) above the die origin, the row
-count plus 9 must be a multiple of 8, which gives 319 rows (86.13 um). The width, 26,059.8 / 86.13
-= 302.56 um, is snapped to 0.216 um (four sites) as 302.616 um.
+count plus 9 must be a multiple of 8, which gives 327 rows (88.29 um). The width, 27,353.5 / 88.29
+= 309.81 um, is snapped to 0.216 um (four sites) as 309.744 um. This outline is frozen, and the
+final revision keeps it.
 
 =========================  ======================
-core                       302.616 x 86.130 um
+core                       309.744 x 88.290 um
 core origin in the die     (1.08, 2.43) um
-die                        304.776 x 89.910 um
+die                        311.904 x 92.070 um
 aspect ratio               3.51
-utilization (definition)   43.99%
-strip under the SRAMs      2.13 um
+utilization (definition)   44.02%
+strip under the SRAMs      4.29 um
 =========================  ======================
 
 Macros
@@ -59,7 +74,8 @@ an SRAM, each less the tracks that supply straps and rails cover. The demand mod
 * each SRAM has 11 control nets (address, enables, clock) from the block centre.
 
 The search keeps every street at least 22 um wide, which is the room that the transmit registers
-of two 128-bit SRAM faces need at the placement density. The result, in core coordinates:
+of two 128-bit SRAM faces need at the placement density. On the frozen outline it returns the same
+pair positions as on the development netlist. The result, in core coordinates:
 
 =========  ===========  ===========  ==========================
 column     x (um)       orientation  beat bits stored
@@ -71,39 +87,44 @@ SRAM 3     94.176       R0           511..384
 SRAM 4     110.896      MY           639..512
 SRAM 5     149.580      R0           767..640
 SRAM 6     166.300      MY           895..768
-SRAM 7     285.896      R0           1023..896
+SRAM 7     293.024      R0           1023..896
 =========  ===========  ===========  ==========================
 
 Macro *k* is the replay buffer's SRAM *k* and stores beat bits 128k+127 to 128k, with beat bit
 128k+j on its ``wd_in[j]`` and ``rd_out[j]``. The SRAMs are found by instance name in dictionary
 order, so the replay buffer's instance names must sort in bank order. The fourth street, from
-183.0 to 285.9 um, is the wide one: it stands over the upper 58% of the PHY receive pins and over
-the TL receive pins (SRAMs 5 and 6 cover the rest of the PHY receive pins), and holds the receive path and the registers of SRAMs 6 and 7.
+183.0 to 293.0 um, is the wide one: it stands over the upper 64% of the PHY receive pins and over
+the TL receive pins (SRAMs 5 and 6 cover the rest of the PHY receive pins), and holds the receive
+path and the registers of SRAMs 6 and 7.
 
 Per-cut demand of this floorplan (``build/layout/2_cut_demand.txt``):
 
 =======  =========  ========  ======  ======  =====
 region   from (um)  to (um)   demand  tracks  load
 =======  =========  ========  ======  ======  =====
-SRAM 0   0.00       16.72     224     1445    15.5%
-street   16.72      38.72     514     5054    10.2%
-SRAM 1   38.72      55.44     982     1405    69.9%
-SRAM 2   55.44      72.16     978     1405    69.6%
-street   72.16      94.18     1057    5054    20.9%
-SRAM 3   94.18      110.90    798     1405    56.8%
-SRAM 4   110.90     127.62    814     1445    56.3%
-street   127.62     149.58    780     5054    15.4%
-SRAM 5   149.58     166.30    980     1405    69.8%
-SRAM 6   166.30     183.02    960     1445    66.4%
-street   183.02     285.90    1291    4974    26.0%
-SRAM 7   285.90     302.62    221     1425    15.5%
+SRAM 0   0.00       16.72     219     1570    13.9%
+street   16.72      38.72     502     5171    9.7%
+SRAM 1   38.72      55.44     961     1530    62.8%
+SRAM 2   55.44      72.16     969     1550    62.5%
+street   72.16      94.18     1043    5101    20.4%
+SRAM 3   94.18      110.90    845     1560    54.2%
+SRAM 4   110.90     127.62    844     1570    53.8%
+street   127.62     149.58    734     5171    14.2%
+SRAM 5   149.58     166.30    923     1530    60.3%
+SRAM 6   166.30     183.02    903     1570    57.5%
+street   183.02     293.02    1291    5101    25.3%
+SRAM 7   293.02     309.74    218     1570    13.9%
 =======  =========  ========  ======  ======  =====
 
-The model underestimates the placed design. Counting the nets whose placed pins span each cut after
-``make place`` gave at most 1,108 over SRAMs 1 and 2 (79%), 1,195 over SRAMs 3 and 4 (85%) and
-1,349 over SRAMs 5 and 6 (96%). The difference is transmit logic that the placer puts in the wide
-street and buffered long nets. Narrower transmit streets (16 um) lowered the model's worst cut to
-63% but pushed more transmit logic east and made global routing fail, so the 22 um streets stay.
+The model counts only the nets that cross a cut, so it says little about where the placed logic
+crowds. The router's routability check on the placed design (run r02) forecast 3,668 markers for a
+first detailed pass, 0.8 a net where they lie, and 1,575 of them in the lower west corner of the
+wide street, beside the read-data pins of SRAM 6. There the receive path, the TL receive buffer and
+the SRAM 6 transmit registers pack together at the placement density of 0.80, while the upper east
+part of the street stays empty. Routing over SRAMs 5 and 6 is light. A partial blockage at 60%
+over that corner cut the forecast there to 584 but cost 39 ps of slack at placement (run r03), and
+detailed routing closes without it (0 markers after 8 iterations), so it is not used. It is the first
+change to make if a later netlist fails to route there.
 
 Rows are cut 1.5 um from every pin edge, and no rows are made in the strip under the SRAMs, which
 carries only pin escapes.
@@ -113,16 +134,16 @@ Pins
 
 ``flow/pins.tcl`` places every port by querying the design's ports against the group patterns in
 ``flow/setup.tcl``, buses in ascending bit order. The south edge holds 4,117 pins at an even pitch
-of 0.0735 um (13.6 per micron), alternating M5 and M7, each on its layer's nearest track:
+of 0.0752 um (13.3 per micron), alternating M5 and M7, each on its layer's nearest track:
 
 ===========================  =======  ===========================
 group                        pins     x range (um, core)
 ===========================  =======  ===========================
-TL transmit                  1029     0 to 75.6
-PHY transmit                 1027     75.6 to 151.1
-PHY sideband and ``clk``     4        151.1 to 151.4
-PHY receive                  1028     151.4 to 227.0
-TL receive                   1029     227.0 to 302.6
+TL transmit                  1029     0 to 77.4
+PHY transmit                 1027     77.4 to 154.7
+PHY sideband and ``clk``     4        154.7 to 155.0
+PHY receive                  1028     155.0 to 232.3
+TL receive                   1029     232.3 to 309.7
 ===========================  =======  ===========================
 
 The west edge holds the ring, reset and scan ports (118 pins) from the bottom up at 0.192 um,
@@ -132,17 +153,17 @@ to M4, so those stay on M6. No pins go on the north or east edge.
 Power grid
 ----------
 
-==========  ======================  ======================================
-layer       shape                   purpose
-==========  ======================  ======================================
-M1, M2      0.018 um rails          cell rows
-M5          0.12 um, 10.8 um pitch  light mesh in the streets
-M6          0.288 um, 10.8 um pitch light mesh in the streets
-M5 on SRAM  0.12 um, 4.32 um pitch  picks up the SRAMs' M4 supply bars
-M6 on SRAM  0.288 um, 21.6 um pitch joins the SRAM straps to M7
-M7          0.544 um, 21.6 um pitch reaches M8
-M8, M9      1.6 um, 21.6 um pitch   block supply, pins on M9
-==========  ======================  ======================================
+==========  ========================  ======================================
+layer       shape                     purpose
+==========  ========================  ======================================
+M1, M2      0.018 um rails            cell rows
+M5          0.12 um, 10.8 um pitch    light mesh in the streets
+M6          0.288 um, 10.8 um pitch   light mesh in the streets
+M5 on SRAM  0.12 um, 4.32 um pitch    picks up the SRAMs' M4 supply bars
+M6 on SRAM  0.288 um, 21.6 um pitch   joins the SRAM straps to M7
+M7          0.544 um, 21.6 um pitch   reaches M8
+M8, M9      1.6 um, 21.6 um pitch     block supply, pins on M9
+==========  ========================  ======================================
 
 The M6 straps over the SRAMs are half as dense as in the streets, since M6 is the only horizontal
 signal layer there. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
@@ -161,36 +182,153 @@ by position, one slab a chain, and each slab is walked up and down in columns of
 and buffers to its port, so no chain mixes clocks. A flop whose D input comes, through at most
 three gates, from a flop on the other clock is a synchronizer's first stage, and is never left at
 the end of a chain. Each chain starts at ``scan_in[i]`` and ends on ``scan_out[i]`` through a
-buffer, after the tie cell on that port is removed. The order is written to
-``build/layout/scan_chains.txt``. On the development netlist the 38 core chains hold 385 to 399
-flops and the ring chains 17 and 18.
+buffer. Synthesis ties every scan output low, through a buffer from a tie cell, so whatever drives
+a ``scan_out`` net is disconnected first, and the buffers and the tie cell that then drive nothing
+are removed. The order is written to ``build/layout/scan_chains.txt``, and the stitched netlist to
+``build/layout/3_global.v``, which CI checks for equivalence with the RTL and shifts through every
+chain. On the synthesized netlist 37 core chains hold 394 flops and one holds 364, and the ring
+chains hold 100 each.
 
 Placement
 ---------
 
 Global placement runs timing driven and routability driven on the functional constraints, at a
-target density of 0.80. On an earlier 295 by 88 um outline at 0.60, the placer spread the transmit logic evenly over all streets, so
-about half of it landed in the wide receive street, and the nets back to the transmit pins crossed
-SRAMs 5 and 6 (about 1,650 nets against 1,570 tracks). At 0.80 the transmit logic stays in its own
+target density of 0.80. On an earlier 295 by 88 um outline at 0.60, the placer spread the transmit
+logic evenly over all streets, so about half of it landed in the wide receive street, and the nets
+back to the transmit pins crossed SRAMs 5 and 6. At 0.80 the transmit logic stays in its own
 streets. Then ``repair_design``, ``detailed_placement`` and ``check_placement`` run, and a global
-route gives the congestion report.
+route gives the congestion report. The picture (``build/layout/3_place.png``) is drawn at 0.2 um a
+pixel. Coarser than that, the viewer leaves out cells a row high.
 
-Results of ``make place`` on the development netlist, slow corner (SS, 0.63 V, 100 C), ideal
-clocks, placement parasitics:
+Results of ``make place`` (run r21), slow corner (SS, 0.63 V, 100 C), ideal clocks, placement
+parasitics, functional mode:
 
 ================================  ===============================================
-utilization (definition)          43.99%
-placed cell area                  6,879 um2 (46.4% of core less SRAMs)
-worst slack, all paths            -61.8 ps (``scan_en`` to scan flop ``SE``)
-worst slack, from registers       +94.0 ps
-total negative slack              -13.6 ns, all on ``scan_en`` paths
-global route overflow             0 after 7 extra iterations
-tightest global-route area        128% of detailed-routing capacity, 19.4% of
-                                  the die above 100%
-``scan_en`` tree                  1,523 buffers and inverters, 15 levels
-run time (8 threads)              floorplan 2 s, global placement 11 s, placement
-                                  and global route 10 s
+placed cells                      36,624 (3,274 taps besides)
+placed cell area                  7,225 um2 (44.8% of core less SRAMs)
+worst setup slack                 -17.1 ps
+total negative slack              -17.1 ps
+global route overflow             0
+run time (8 threads)              floorplan 2 s, global placement 10 s, placement
+                                  and global route 7 s
 ================================  ===============================================
+
+Clock tree
+----------
+
+``flow/cts.tcl`` builds both trees with ``clock_tree_synthesis`` from LVT buffers (BUFx4 to
+BUFx12f, a BUFx16f at the root), under a slew limit of 50 ps on the clock paths at the slow corner
+(sign-off allows 60 ps at the typical one), with clock wires priced on M5 (19 ohm/um, against the
+platform's 51). The root of ``clk``
+sits at the south-centre pin. The 106 clock gates (ICGx2 from synthesis, one per 128-bit slice)
+are balanced against the free registers by the tree builder, each with its own small subtree, and
+repair may size them up. The gates sit a level or two above their registers, so an enable has
+about 120 ps less than a register path before repair.
+
+The SRAM clock pins are disconnected before the tree is built, because the tree builder would
+otherwise treat them as registers. Each then gets its own BUFx6f beside its pin edge, fed from the
+ungated part of the tree. The tap is found by climbing from the launching register nearest the
+SRAM's clock pin until the SRAM clock leads the earliest register launching into it by 45 ps at
+the fast corner, or the root buffer's output is reached. ``build/layout/4_cts_sram_clock.txt`` lists
+the result. In run r21 five SRAMs take the root buffer's output and three a first-level net, and
+the lead over the earliest launching register is 24.8 to 59.2 ps (32.7 ps for SRAM 0 and 24.8 ps
+for SRAM 7, the two at the core edges, whose taps are furthest from the root). The registers that
+lead too little are the few ungated ones (address, enables); the write data come from gated
+registers some 15 to 25 ps later. A larger lead is not had from the tree alone: two more stages
+under every first-level branch gave 33 to 78 ps but broke hold on the SRAM read paths at the slow
+corner (run r06), because the SRAM has a typical view only and its clock-to-output does not grow
+at SS. Hold buffers on the SRAM inputs make up the rest.
+
+After the tree, ``::clock_tree_built`` is set and the constraints are read again, so that the port
+budgets count from the tree's mean arrival. Setup and then hold (margin 5 ps) are repaired with both
+corners loaded (SS and FF libraries of all three thresholds, the SRAM's one view in both).
+
+The flow reads the functional constraints with ``::scan_en_free`` set, from placement on. With
+``scan_en`` held at 0 the repairs leave its net alone, and placement had built it as a string of
+inverters with 490 ps edges at the ``SE`` pins (run r08). Free, it gets a buffer tree within the
+limits, and the shift paths from QN to SI get hold repair. Global placement itself runs on
+functional timing, because the 15,000 ``scan_en`` paths otherwise pull the placement (-153 ps
+against -33 ps at placement, runs r12 and r13). Reports that stand for the functional mode read the
+constraints again with ``scan_en`` at 0.
+
+Results of ``make cts`` (run r21), estimated wires:
+
+================================  ===============================================
+``clk`` tree                      661 buffers, 14,943 sinks, latency 225.8 to
+                                  257.1 ps (SS), skew 31.3 ps, slew at most
+                                  39.0 ps
+``ring_clk`` tree                 18 buffers, 200 sinks, latency 152.2 to
+                                  153.4 ps (SS), skew 1.2 ps
+worst setup slack (SS, FF)        -8.9 ps (-1.86 ns before repair, on ``scan_en``)
+worst hold slack (SS, FF)         +5.2 ps
+run time                          33 s
+================================  ===============================================
+
+Routing
+-------
+
+``flow/global_route.tcl`` routes on M2 to M7 (clocks on M4 to M7), with a quarter of the M6
+capacity taken away in the band south of y = 20 um between x = 38 and 132 um (die), repairs setup
+and then hold on the routed wires, gives every port that meets logic other than a buffer or an inverter a buffer of
+its own (14 in run r08, kept by ``set_dont_touch``), legalizes and routes all nets again. Keeping the
+routes of the untouched nets instead held the repaired timing but left the detailed router over
+5,000 markers (run r07), so the stage routes everything again and leaves the last repair to the ECO
+stage. ``flow/route.tcl`` runs the detailed router and the antenna check, ``flow/fill.tcl`` fills
+every row gap with FILLER and FILLERxp5 cells of all three thresholds and connects the supplies.
+
+The band is where the TL transmit wires of SRAMs 3 to 7 run east from their pins, which lie west of
+x = 77 um, over SRAMs 1 and 2, where M6 is the only horizontal layer. Global routing fills it beyond
+what detailed routing can clear (138% at the foot of SRAM 2's pin edge), and on one netlist the
+detailed route stopped there with 43 markers. With the cut it came down to 3 (run r20).
+
+``flow/eco.tcl`` repairs what is left on the routed block. It runs the detailed router again, up to
+three passes while markers remain (fillers can break spacing beside wires), and writes the stage
+before extraction, which drops the router's patches. Then it extracts, reads hold with ``scan_en``
+free and setup and the slew and capacitance limits in functional mode. While any of them fails, up
+to three rounds remove the fillers, open an incremental global route, run ``repair_design`` and
+``repair_timing`` (setup margin 10 ps), legalize, close the incremental route, route in detail, fill
+again and write the stage.
+``flow/final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` and the routed timing reports.
+
+Results (run r21, made before the M6 cut in the south band and before the ECO rounds; the router's
+own extraction, slow corner for setup and fast for hold, functional mode):
+
+================================  ===============================================
+global route overflow             0
+setup after global route          -10.3 ps (TNS -19.8 ps), hold +1.3 ps
+detailed route markers            0
+antenna violations                0
+routed setup before the ECO       -79.7 ps, hold +6.1 ps
+after the ECO                     setup +4.4 ps, hold +7.9 ps
+pins over slew limits             3 (up to 473 ps against 320 ps)
+cells (no fill, no taps)          44,579, of which 7,220 hold buffers
+placed cells over free core       49.5% (7,967 um2)
+filler cells                      223,630
+run time (8 threads)              whole flow from the netlist 2.5 min: tree 33 s,
+                                  global route 23 s, detailed route 21 s, ECO 18 s,
+                                  GDS 41 s
+================================  ===============================================
+
+The delivered files (``build/layout/final.*``, run r23) are the present ECO stage, with its rounds,
+and the final stage run on the r21 routed block under the constraints as revised to time the ring
+scan ports on ``ring_clk``. Two rounds padded the one new hold path and cleared the 3 slew pins
+(setup +4.4 ps, hold +7.9 ps, no pin over a limit, no routing marker, 44,762 cells of which 7,401
+hold buffers).
+
+On the next netlist (runs r20 and r22) the detailed route kept 3 markers at the foot of SRAM 2's
+pin edge after 18 minutes, and the ECO's routing passes did not clear them. That run was stopped,
+so the stage databases in ``build/layout`` belong to that netlist, not to the final files.
+
+GDS
+---
+
+``flow/merge_gds.py`` reads the final DEF in KLayout with the platform's technology file
+(``asap7.lyt``) and its layer map, and gives the LEF files in full, since the technology file's
+paths count from the DEF's folder. The cell views from LEF are then cleared and the kit's cell
+layouts (R, L and SL) read in their place. Routing goes to datatype 0 and pin shapes to datatype 251,
+which the sign-off decks read as metal too, with the port labels on datatype 2. The SRAM has no
+layout in the kit and stays an empty cell, which sign-off treats as a black box. Any other empty
+cell fails the step.
 
 Checks
 ------
@@ -203,5 +341,6 @@ order with ``clk`` at the centre, the west pins are the ring, reset and scan por
 layers, no pin is on the north or east edge, the supply pins are on M9, routing is limited to M7,
 and 40 chains traced through the netlist from ``scan_in`` to ``scan_out`` hold every scan flop, at
 most 450 each, one clock each, with none ending on a synchronizer's first stage.
-``make test-check-floorplan`` turns one SRAM upside down with ``tests/cases/floorplan_macro_flipped.sed``
+``make check-targets``, the check that CI runs, adds the scan shift check of the stitched netlist
+against the chain order file. ``make test-check-floorplan`` turns one SRAM upside down with ``tests/cases/floorplan_macro_flipped.sed``
 and expects the check to fail on it.

@@ -1,43 +1,140 @@
-# Layout stages, from the synthesized netlist to a legal placement
+# Layout stages, from the synthesized netlist to the routed block and its GDS
 
 LAYOUT_BUILD := build/layout
 NETLIST ?= build/synth/culantro_rpl.v
 FUNC_SDC ?= constraints/culantro_rpl_func.sdc
+SHIFT_SDC ?= constraints/culantro_rpl_shift.sdc
 LAYOUT_THREADS ?= 8
-LAYOUT_ENV = LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) NETLIST=$(abspath $(NETLIST)) FUNC_SDC=$(abspath $(FUNC_SDC))
-LAYOUT_COMMON = flow/setup.tcl flow/lib.tcl
+LAYOUT_ENV = LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) NETLIST=$(abspath $(NETLIST)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+    SHIFT_SDC=$(abspath $(SHIFT_SDC))
+LAYOUT_COMMON = flow/setup.tcl flow/lib.tcl tools/tools.mk
+
+# what CI places and checks
+PLACED_NETLIST := $(LAYOUT_BUILD)/3_global.v
+PLACED_DEF := $(LAYOUT_BUILD)/3_global.def
+LAYOUT_PLACE_TARGET := place-global
+LAYOUT_CHECK_TARGET := check-targets
 
 # Runs a stage script and keeps its log; the log's tail shows on failure
 define layout_stage
 	mkdir -p $(LAYOUT_BUILD)
+	rm -f $(LAYOUT_BUILD)/$(2).odb
 	$(LAYOUT_ENV) $(PNR) -threads $(LAYOUT_THREADS) -exit $(1) > $(LAYOUT_BUILD)/$(2).log 2>&1 \
 	  || { tail -30 $(LAYOUT_BUILD)/$(2).log; exit 1; }
+	@grep -h '^stage ' $(LAYOUT_BUILD)/$(2).log || true
 endef
 
-.PHONY: outline floorplan cut-demand place-global place layout-picture check-floorplan test-check-floorplan
+# Each stage has a stamp of its inputs' content, rewritten only when that changes
+layout_stamp = $(call content_stamp,$(PNR) -version; sha256sum $(1))
+
+.PHONY: outline floorplan cut-demand place-global place cts global-route route fill eco final gds
+.PHONY: layout-picture route-picture check-floorplan test-check-floorplan check-targets
 
 outline: $(NETLIST)
 	$(LAYOUT_ENV) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/outline.tcl | grep -E '^(cell|core)'
 
+# floorplan, scan flops
 floorplan: $(LAYOUT_BUILD)/2_floorplan.odb cut-demand
 
-$(LAYOUT_BUILD)/2_floorplan.odb: $(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl \
-    flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+$(LAYOUT_BUILD)/2_floorplan.sha256: $(NETLIST) FORCE
+	$(call layout_stamp,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+	    flow/scan.tcl)
+
+$(LAYOUT_BUILD)/2_floorplan.odb: $(LAYOUT_BUILD)/2_floorplan.sha256
 	$(call layout_stage,flow/floorplan.tcl,2_floorplan)
 
 cut-demand: $(LAYOUT_BUILD)/2_floorplan.odb flow/cut_demand.py
 	python3 flow/cut_demand.py --setup flow/setup.tcl $(LAYOUT_BUILD)/2_floorplan.def | tee $(LAYOUT_BUILD)/2_cut_demand.txt
 
+# global placement, scan chains
 place-global: $(LAYOUT_BUILD)/3_global.odb
 
-$(LAYOUT_BUILD)/3_global.odb: $(LAYOUT_BUILD)/2_floorplan.odb $(FUNC_SDC) flow/place_global.tcl flow/scan.tcl
+$(LAYOUT_BUILD)/3_global.sha256: $(LAYOUT_BUILD)/2_floorplan.odb FORCE
+	$(call layout_stamp,$(LAYOUT_BUILD)/2_floorplan.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/place_global.tcl flow/scan.tcl)
+
+$(LAYOUT_BUILD)/3_global.odb: $(LAYOUT_BUILD)/3_global.sha256
 	$(call layout_stage,flow/place_global.tcl,3_global)
 
+$(PLACED_NETLIST) $(PLACED_DEF) $(LAYOUT_BUILD)/scan_chains.txt: $(LAYOUT_BUILD)/3_global.odb
+
+# legal placement
 place: $(LAYOUT_BUILD)/3_place.odb layout-picture
 
-$(LAYOUT_BUILD)/3_place.odb: $(LAYOUT_BUILD)/3_global.odb flow/place.tcl
+$(LAYOUT_BUILD)/3_place.sha256: $(LAYOUT_BUILD)/3_global.odb FORCE
+	$(call layout_stamp,$(LAYOUT_BUILD)/3_global.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/place.tcl)
+
+$(LAYOUT_BUILD)/3_place.odb: $(LAYOUT_BUILD)/3_place.sha256
 	$(call layout_stage,flow/place.tcl,3_place)
 
+# clock trees and timing repair at both corners
+cts: $(LAYOUT_BUILD)/4_cts.odb
+
+$(LAYOUT_BUILD)/4_cts.sha256: $(LAYOUT_BUILD)/3_place.odb FORCE
+	$(call layout_stamp,$(LAYOUT_BUILD)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) flow/cts.tcl)
+
+$(LAYOUT_BUILD)/4_cts.odb: $(LAYOUT_BUILD)/4_cts.sha256
+	$(call layout_stage,flow/cts.tcl,4_cts)
+
+# global route and its repairs
+global-route: $(LAYOUT_BUILD)/5_1_grt.odb
+
+$(LAYOUT_BUILD)/5_1_grt.sha256: $(LAYOUT_BUILD)/4_cts.odb FORCE
+	$(call layout_stamp,$(LAYOUT_BUILD)/4_cts.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/global_route.tcl)
+
+$(LAYOUT_BUILD)/5_1_grt.odb: $(LAYOUT_BUILD)/5_1_grt.sha256
+	$(call layout_stage,flow/global_route.tcl,5_1_grt)
+
+# detailed route, antennas
+route: $(LAYOUT_BUILD)/5_2_route.odb
+
+$(LAYOUT_BUILD)/5_2_route.sha256: $(LAYOUT_BUILD)/5_1_grt.odb FORCE
+	$(call layout_stamp,$(LAYOUT_BUILD)/5_1_grt.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/route.tcl)
+
+$(LAYOUT_BUILD)/5_2_route.odb: $(LAYOUT_BUILD)/5_2_route.sha256
+	$(call layout_stage,flow/route.tcl,5_2_route)
+
+# filler cells and supply connections
+fill: $(LAYOUT_BUILD)/5_3_fill.odb
+
+$(LAYOUT_BUILD)/5_3_fill.sha256: $(LAYOUT_BUILD)/5_2_route.odb FORCE
+	$(call layout_stamp,$(LAYOUT_BUILD)/5_2_route.odb $(LAYOUT_COMMON) flow/fill.tcl)
+
+$(LAYOUT_BUILD)/5_3_fill.odb: $(LAYOUT_BUILD)/5_3_fill.sha256
+	$(call layout_stage,flow/fill.tcl,5_3_fill)
+
+# last timing and routing repairs on the routed block
+eco: $(LAYOUT_BUILD)/6_eco.odb
+
+$(LAYOUT_BUILD)/6_eco.sha256: $(LAYOUT_BUILD)/5_3_fill.odb FORCE
+	$(call layout_stamp,$(LAYOUT_BUILD)/5_3_fill.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/eco.tcl)
+
+$(LAYOUT_BUILD)/6_eco.odb: $(LAYOUT_BUILD)/6_eco.sha256
+	$(call layout_stage,flow/eco.tcl,6_eco)
+
+# final database, netlist and reports
+final: $(LAYOUT_BUILD)/final.odb gds route-picture
+
+$(LAYOUT_BUILD)/final.sha256: $(LAYOUT_BUILD)/6_eco.odb FORCE
+	$(call layout_stamp,$(LAYOUT_BUILD)/6_eco.odb $(FUNC_SDC) $(LAYOUT_COMMON) flow/final.tcl)
+
+$(LAYOUT_BUILD)/final.odb: $(LAYOUT_BUILD)/final.sha256
+	$(call layout_stage,flow/final.tcl,final)
+
+$(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.v: $(LAYOUT_BUILD)/final.odb
+
+# GDS: the kit's cell layouts merged under the routed DEF
+gds: $(LAYOUT_BUILD)/final.gds
+
+$(LAYOUT_BUILD)/final.gds.sha256: $(LAYOUT_BUILD)/final.odb FORCE
+	$(call content_stamp,klayout -v; sha256sum $(LAYOUT_BUILD)/final.def flow/merge_gds.py)
+
+$(LAYOUT_BUILD)/final.gds: $(LAYOUT_BUILD)/final.gds.sha256
+	rm -f $@
+	klayout -zz -rd layout_def=$(abspath $(LAYOUT_BUILD)/final.def) -rd out=$(abspath $@) -rd platform=$(PLATFORM_DIR) \
+	  -r flow/merge_gds.py > $(LAYOUT_BUILD)/gds.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/gds.log; exit 1; }
+	@tail -3 $(LAYOUT_BUILD)/gds.log
+
+# pictures
 layout-picture: $(LAYOUT_BUILD)/3_place.png
 
 $(LAYOUT_BUILD)/3_place.png: $(LAYOUT_BUILD)/3_place.odb flow/picture.tcl
@@ -45,8 +142,18 @@ $(LAYOUT_BUILD)/3_place.png: $(LAYOUT_BUILD)/3_place.odb flow/picture.tcl
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/picture.log; exit 1; }
 
-# Floorplan and scan targets, read from the placed DEF
+route-picture: $(LAYOUT_BUILD)/final.png
+
+$(LAYOUT_BUILD)/final.png: $(LAYOUT_BUILD)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_BUILD)/final.def) PICTURE_PNG=$(abspath $@) \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_BUILD)/route_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/route_picture.log; exit 1; }
+
+# Floorplan and scan checks, read from the placed DEF
 CHECK_ENV = CHECK_NETLIST=$(abspath $(NETLIST)) CHECK_SETUP=$(abspath flow/setup.tcl)
+
+check-targets: check-floorplan
+	$(MAKE) --no-print-directory scan-check NETLIST=$(PLACED_NETLIST) CHAINS=$(LAYOUT_BUILD)/scan_chains.txt
 
 check-floorplan: $(LAYOUT_BUILD)/3_place.odb flow/check_floorplan.tcl
 	$(CHECK_ENV) CHECK_DEF=$(abspath $(LAYOUT_BUILD)/3_place.def) \

@@ -11,21 +11,37 @@ proc read_platform {} {
 }
 
 proc read_slow_liberty {} {
+  read_corner_liberty SS
+}
+
+# Standard cells of every threshold at one corner (SS, FF), SRAM last; its only view is typical
+proc read_corner_liberty {corner {scene ""}} {
   global platform
+  set scene_args [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt {RVT LVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
-      if {[string match *FAKE* $lib]} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*] {
+      # the FAKE flop views and a later copy of the FF SIMPLE library stay out
+      if {[string match *FAKE* $lib] || [string match *_250407.* $lib]} {
         continue
       }
-      read_liberty $lib
+      read_liberty {*}$scene_args $lib
     }
   }
-  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$scene_args $platform/lib/NLDM/fakeram_256x128.lib
 }
 
 proc load_stage {name} {
   global build
   read_slow_liberty
+  read_db $build/$name.odb
+}
+
+# A stage that repairs hold sees both corners
+proc load_stage_corners {name} {
+  global build
+  define_corners slow fast
+  read_corner_liberty SS slow
+  read_corner_liberty FF fast
   read_db $build/$name.odb
 }
 
@@ -84,4 +100,37 @@ proc microns {dbu} {
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A port that meets logic other than a buffer or an inverter gets a buffer of its own, kept through later repairs
+proc buffer_logic_ports {} {
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      lappend buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name port_buffer -net_name port_net]
+    }
+  }
+  if {[llength $buffers]} {
+    set_dont_touch $buffers
+  }
+  puts "ports: [llength $buffers] buffers added"
+}
+
+# Routed parasitics from the platform's extraction rules, handed to the timer through SPEF
+proc extract_for_timing {name} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
 }

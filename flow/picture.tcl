@@ -8,5 +8,11 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-# signal view, supply wires hidden
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+# At coarser than 0.2 um a pixel the viewer leaves out cells a row high, so the block would look empty
+set options {
+  -resolution 0.2
+  -display_option {Nets/Power false}
+  -display_option {Nets/Ground false}
+  -display_option {{Misc/Scale bar} true}
+}
+save_image {*}$options $::env(PICTURE_PNG)

@@ -12,6 +12,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# reports, in functional mode
+set ::scan_en_free 0
+read_sdc $func_sdc
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1

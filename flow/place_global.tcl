@@ -2,6 +2,9 @@
 
 source [file dirname [info script]]/setup.tcl
 load_stage 2_floorplan
+# Placement is driven by functional timing: with scan_en free, its 15,000 paths pulled the placement
+# 120 ps off at the first repair
+set ::scan_en_free 0
 read_sdc $func_sdc
 set_slow_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -12,3 +15,4 @@ source [file dirname [info script]]/scan.tcl
 stitch_scan_chains $build/scan_chains.txt
 
 save_stage 3_global
+write_verilog $build/3_global.v

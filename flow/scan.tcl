@@ -130,6 +130,60 @@ proc output_net {inst pin} {
   return $net
 }
 
+proc has_loads {net} {
+  return [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] > 1}]
+}
+
+# Disconnects the drivers of a net, and removes each driver, and the drivers behind it, once it drives nothing
+proc release_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      remove_if_unloaded $inst
+    }
+  }
+}
+
+proc remove_if_unloaded {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [has_loads $net]} {
+      return
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  puts "scan: removed [$inst getName] ([[$inst getMaster] getName]), which drove only a scan output"
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach net [lsort -unique $inputs] {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    } elseif {![has_loads $net]} {
+      remove_if_unloaded [[lindex [$net getITerms] 0] getInst]
+    }
+  }
+}
+
 proc stitch_scan_chains {chain_file} {
   global clock_chains chain_limit
   set block [ord::get_db_block]
@@ -150,15 +204,11 @@ proc stitch_scan_chains {chain_file} {
     dict lappend flops $clock [list $inst [microns $x] [microns $y]]
   }
 
-  # scan_out is tied low in the netlist, so the tie cells go before the chains drive it
+  # Synthesis ties every scan_out low, through a buffer or straight from a tie cell. Whatever drives the port
+  # goes, along with the tie cells that then drive nothing, before the chain end is connected.
   foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-      continue
-    }
-    set net [$bterm getNet]
-    set driver [driver_iterm $net]
-    if {$driver ne "NULL" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$driver getInst]
+    if {[string match scan_out* [$bterm getName]]} {
+      release_net [$bterm getNet]
     }
   }
 

@@ -8,8 +8,8 @@ source [file dirname [info script]]/lib.tcl
 
 # floorplan
 # Core from the synthesized base netlist with scan flops (doc Floorplan, Outline)
-set core_width 302.616
-set core_height 86.13
+set core_width 309.744
+set core_height 88.29
 set core_origin {1.08 2.43}
 set die_margin_top 1.35
 set row_site asap7sc7p5t
@@ -44,7 +44,29 @@ set tap_distance 25
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.80
+# The transmit wires from the TL pins cross SRAMs 1 and 2 on M6 near the south edge. Global routing fills
+# that band beyond what detailed routing can clear, so it gets a quarter less M6 there (die coordinates).
+set m6_foot {38 0 132 20}
+set m6_foot_adjustment 0.25
+
+# clock tree (ps)
+# Clock pins must stay within 60 ps of slew at the typical corner; 50 ps at the slow one leaves room.
+set clock_max_slew 50
+set sram_clock_lead 45
+
+# repair (ps)
+set setup_margin 10
+set hold_margin 5
+
+# Fillers of every threshold, since a row gap takes the implant of its neighbours
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 
 # scan
+# The flow times scan_en as a free input, so that it gets a buffer tree within the slew limits and the shift
+# paths from QN to SI get hold repair. Reports that stand for the functional mode set it back to 0.
+set ::scan_en_free 1
 set clock_chains {clk 38 ring_clk 2}
 set chain_limit 450

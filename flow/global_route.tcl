@@ -1,0 +1,40 @@
+# Global route, timing repair on routed wires, and a second route over the repaired netlist
+
+source [file dirname [info script]]/setup.tcl
+load_stage_corners 4_cts
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_slow_wire_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_region_adjustment $m6_foot -layer M6 -adjustment $m6_foot_adjustment
+
+global_route -congestion_report_file $build/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+puts "before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+buffer_logic_ports
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
+
+# reports, in functional mode
+set ::scan_en_free 0
+read_sdc $func_sdc
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+save_stage 5_1_grt

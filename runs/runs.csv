@@ -1,0 +1,23 @@
+run,netlist,outline_um,stage_reached,wns_setup_slow_ps,tns_setup_ps,wns_hold_ps,gr_overflow,drc,cells,utilization_pct,run_time_s,result,change_for_next_run
+r01,synthesized,302.616x86.130,place,-18.2,-21.5,,0,,,48.8,35,"stub outline; 40 scan outputs with two drivers","outline from the real netlist; scan_out drivers released"
+r02,synthesized,309.744x88.290,place,13.3,0.0,,0,3668 (forecast),36696,44.9,28,"timing met at placement; crowding at the west edge of the wide street, 1575 of 3668 forecast markers","partial blockage tried in r03"
+r03,synthesized,309.744x88.290,place,-26.1,-65.7,,0,2522 (forecast),,,60,"wide street forecast 584 markers instead of 1575, but 39 ps lost at placement","not adopted: r05 routed clean without it"
+r04,synthesized,309.744x88.290,cts,-91.9,-188.5,,,,,,25,"SRAM clocks taken from the clk port net (up to 172 ps at the far SRAMs); clock-gate enables -232 ps before repair","SRAM taps climbed from the nearest launching register; port net excluded"
+r05,synthesized,309.744x88.290,final+gds,-19.8,-49.5,5.2,0,0,44142,48.7,320,"routed and streamed; sign-off func SS -8.4 ps on 2 input ports; 20 ports without buffer; shift fails on ring scan ports (constraints)","port buffers; ECO repair in functional mode"
+r06,synthesized,309.744x88.290,global route,-64.7,-292.5,-22.1,0,,,,110,"two delay stages under the first tree level: SRAM leads 33 to 78 ps, but SRAM read paths missed hold at the slow corner (SRAM has a typical view only)","delay stages dropped; supply nets excluded from port buffering"
+r07,synthesized,309.744x88.290,final+gds,-19.5,-38.1,6.1,0,5938,,,400,"incremental global route around the global-route repairs: +27.3 ps at global route, but detailed routing left 5938 markers","reverted to a full route after the repairs"
+r08,"re-synthesized (33,049 cells)",309.744x88.290,final+gds,-4.0,-7.0,6.5,0,0,44130,48.7,150,"sign-off: functional setup and hold met at SS/TT/FF (+26.4 ps setup at SS), port buffers pass; 32 pins over the slew limit on the scan_en tree; shift fails on ring scan ports (constraints)","scan_en timed free through the flow"
+r09,"as r08",309.744x88.290,route,20.9,0.0,-0.3,0,7514 (iteration 5),,,100,"second setup repair in an incremental session after the full route: detailed routing did not converge","stopped; not adopted"
+r10,"as r08",309.744x88.290,final,6.8,0.0,6.5,0,0,,,25,"ECO repair with a 10 ps setup margin on the r08 routed block","adopted"
+r11,"re-synthesized (32,806 cells)",309.744x88.290,final,-18.4,-620.9,5.5,0,0,,,120,"scan_en free in every stage: no slew violations; worst path scan_en to a ring register under the crossing bound, which functional sign-off does not time","global placement back to functional timing (r13)"
+r13,"re-synthesized (32,786 cells)",309.744x88.290,place,-33.0,-147.3,,0,,,,20,"global placement on functional timing: -33.0 ps against -152.9 ps with scan_en free","adopted"
+r14,"re-synthesized (32,783 cells)",309.744x88.290,final+gds,4.9,0.0,5.2,0,0,47817,50.7,170,"sign-off: electrical 13/13, functional setup and hold met at every corner; shift fails on ring scan ports (constraints)","router-specific commands replaced by OpenROAD ones (ECO, tree options, extraction)"
+r15,"as r14",309.744x88.290,eco,10.3,0.0,5.5,0,0,,,20,"ECO in OpenROAD commands (incremental global route, repair, detailed route) on the r14 filled block","adopted, with rounds for limits (r17)"
+r16,"as r14",309.744x88.290,cts,-8.9,-8.9,5.2,,,,,33,"tree built without the router's own slew and skew options, slew limit set on the clock paths instead: skew 31.3 ps, latency 226 to 257 ps, SRAM leads 24.8 to 59.2 ps","adopted"
+r17,"as r14",309.744x88.290,eco,11.2,0.0,5.6,0,0,,,34,"ECO rounds: pins over limits 58, 4, 1 after rounds 1 to 3","adopted"
+r18,"re-synthesized (32,783 cells, 15,143 flops)",309.744x88.290,global route,-203.4,-2149.1,-43.0,10849 (congestion),,,,46,"global-route capacity cut by 0.25 on every layer: overflow and worse timing, hot spot unchanged at the SRAM 2 pin edge","reverted"
+r19,"as r18",309.744x88.290,route,,,,0,27,,,167,"a second detailed-route call on the 43 markers left by the route stage: 27 left","not a cure; routing capacity changed instead (r18, r20)"
+r20,"as r18",309.744x88.290,route,-86.6,-899.8,4.3,0,3,,,1105,"without changes the route left 43 markers at the south end of the SRAM 2 and SRAM 3 pin edges (M6); a 0.25 M6 cut in the south band left 3 after 18 min","kept; ECO gets up to three routing passes"
+r21,"as r14",309.744x88.290,final+gds,4.4,0.0,7.9,0,0,44579,49.5,150,"flow on OpenROAD commands, one ECO round: routed -79.7 ps repaired to +4.4 ps; sign-off under the revised constraints: 3 pins over the slew limit, hold -6.6 ps at FF on scan_in[38] (now timed on ring_clk)","ECO rounds; the M6 band cut added afterwards"
+r22,"as r18",309.744x88.290,eco,,,,0,3,,,1740,"the final flow on the newer netlist: detailed route left 3 markers after 19 min, the ECO's first routing pass 3 after 5 more","stopped; the r21 final files kept"
+r23,"as r14",309.744x88.290,final+gds,4.4,0.0,7.9,0,0,44762,49.5,70,"the current ECO (two rounds) and final stage run on the r21 routed block under the revised constraints: hold -5.6 to +5.6 ps, pins over limits 4 to 0; delivered as build/layout/final.*","sign-off: slack 36/36, electrical 13/13, clocks 16/16; functional setup +16.3 ps at SS, hold +6.9 ps at FF"
