@@ -60,7 +60,7 @@ ci:
 	@test -f flow/layout.mk || { echo "flow/layout.mk is missing" >&2; exit 1; }
 	@test -n "$(PLACED_NETLIST)" -a -n "$(PLACED_DEF)" \
 	    || { echo "flow/layout.mk must set PLACED_NETLIST and PLACED_DEF" >&2; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	$(MAKE) synth
 	$(MAKE) $(LAYOUT_PLACE_TARGET)
 	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST)
