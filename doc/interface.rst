@@ -267,7 +267,10 @@ sent too. While a replay is pending or running, no new flit starts, a new
 beat 0 waits in the ingress skid, and ``tl_tx_ready`` falls at the next flit
 boundary of ``tl_tx``.
 
-``tl_tx_ready`` never falls between the two beats of a flit. At a flit
+``tl_tx_ready`` never falls between the two beats of a flit that the TL sends
+by the stream rules. After a framing error at ``tl_tx`` (a beat 0 where beat 1
+is due), ready may stay low between the beats of the new flit until a replay
+that starts in that cycle ends. At a flit
 boundary it may also be low for a cycle or two while a whole flit waits in the
 ingress and may not start in the next cycle: when a NAK arrives, the timer
 expires, the link returns, the window is one slot from full, the PHY transmit

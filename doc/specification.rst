@@ -138,6 +138,15 @@ and the new flit follows, 5 cycles after its beat 0 transferred. A flit that
 holds both beats, has a free slot and no replay ahead of it always wins over
 an owed NOP, so the NOP never adds more than one flit time.
 
+The ingress skid keeps a valid bit per entry, and the window-full flag is a
+register with its own next-state logic, so neither the skid's ready nor the
+SRAM enable sees an adder or a sequence compare. ``tl_tx_ready`` falls only at
+a flit boundary, and there also for a cycle or two while a whole flit waits
+that may not start next cycle (a NAK arriving, a timer expiry, the link
+returning, the window one slot from full, the PHY skid full or a NOP in the
+merge register). So a flit whose beat 0 has been taken always gets its beat 1
+in, and waits whole.
+
 We keep no spare transport stage between the merge register and the port,
 since with the NOP case the bench's worst case already reads 5.
 
@@ -204,7 +213,10 @@ new flit has started:
    * - 6
      - replayed beat at ``phy_tx``
 
-That is 6 of the 8 allowed cycles. No NOP starts while a replay read is
+That is 6 of the 8 allowed cycles. It holds only because a new beat 0 waits
+in the ingress skid while a replay is pending or running. The pipeline model
+showed that a beat 0 taken into the stamp stage in cycle 3 would write the
+SRAM before the first read and make it 7. No NOP starts while a replay read is
 pending, so a NOP can only be one that started before cycle 2, and it has
 left the merge register by cycle 5. A NAK during a replay waits for the flit
 boundary of the replayed flit in progress. Its beat 1 is already in the queue
