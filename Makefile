@@ -66,7 +66,8 @@ ci:
 	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early EARLY=$(PLACED_DEF)
 	$(MAKE) $(LAYOUT_CHECK_TARGET)
-	$(MAKE) test-check-floorplan check-cases
+	$(MAKE) test-check-floorplan
+	$(MAKE) check-cases NETLIST=$(PLACED_NETLIST) CHAINS=build/layout/scan_chains.txt
 
 # Whole sign-off from the committed files: every stage to GDS, the sign-off command, then the
 # project's own checks. Every part runs; the target fails if any of them failed.
