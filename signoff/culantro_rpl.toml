@@ -17,3 +17,28 @@ model = ["tb/models/fakeram_256x128.sv"]
 synth = "build/synth/culantro_rpl.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
+
+# ring and core clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.limit_toggle", "u_ring_node.snapshot_ack", "u_ring_node.snapshot_request"]
+reason = "toggles of the limit transfer and of the counter snapshot handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_timer_limit", "u_ring_node.ring_retrain_limit"]
+to = ["u_ring_node.timer_limit", "u_ring_node.retrain_limit"]
+reason = "limits held in the ring domain, loaded into the core on the synchronized limit toggle or once after the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_held"]
+to = ["u_ring_node.shadow"]
+reason = "counter snapshot held in the core domain, loaded into the ring shadow when the synchronized acknowledge meets the request"
+
+# scan chains are stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 40 chains after global placement"
