@@ -8,40 +8,14 @@ read_sdc $func_sdc
 set_slow_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Nets named by the router's markers lose their wires and are routed again from scratch. A further pass
-# on the old wires alone does not cure a short at the SRAM 2 pin edge (run r24): the router keeps both
-# nets where they are.
-proc reroute_marked_nets {report} {
-  set block [ord::get_db_block]
-  set fh [open $report]
-  set text [read $fh]
-  close $fh
-  set names {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    lappend names $name
-  }
-  set names [lsort -unique $names]
-  puts "eco: rerouting [llength $names] nets named by markers: $names"
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $report -verbose 1
-}
-
-proc route_clean {report} {
-  detailed_route -output_drc $report -verbose 1
-  for {set attempt 1} {$attempt <= 3 && [file size $report] > 0} {incr attempt} {
-    reroute_marked_nets $report
+# Fillers can break spacing to the wires beside them, and routing may have left markers: the router goes on
+# from the wires there are, up to three passes
+for {set pass 1} {$pass <= 3} {incr pass} {
+  detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+  if {[file size $build/6_eco_drc.rpt] == 0} {
+    break
   }
 }
-
-# Fillers can break spacing to the wires beside them, and routing may have left markers
-route_clean $build/6_eco_drc.rpt
 
 # Extraction drops the router's patches, so the stage is written before it and again after each repair
 save_stage 6_eco
@@ -78,6 +52,6 @@ for {set round 1} {[routed_state] && $round <= 3} {incr round} {
   detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
   filler_placement $filler_cells
   global_connect
-  route_clean $build/6_eco_drc.rpt
+  detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
   save_stage 6_eco
 }

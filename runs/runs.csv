@@ -21,3 +21,5 @@ r20,"as r18",309.744x88.290,route,-86.6,-899.8,4.3,0,3,,,1105,"without changes t
 r21,"as r14",309.744x88.290,final+gds,4.4,0.0,7.9,0,0,44579,49.5,150,"flow on OpenROAD commands, one ECO round: routed -79.7 ps repaired to +4.4 ps; sign-off under the revised constraints: 3 pins over the slew limit, hold -6.6 ps at FF on scan_in[38] (now timed on ring_clk)","ECO rounds; the M6 band cut added afterwards"
 r22,"as r18",309.744x88.290,eco,,,,0,3,,,1740,"the final flow on the newer netlist: detailed route left 3 markers after 19 min, the ECO's first routing pass 3 after 5 more","stopped; the r21 final files kept"
 r23,"as r14",309.744x88.290,final+gds,4.4,0.0,7.9,0,0,44762,49.5,70,"the current ECO (two rounds) and final stage run on the r21 routed block under the revised constraints: hold -5.6 to +5.6 ps, pins over limits 4 to 0; delivered as build/layout/final.*","sign-off: slack 36/36, electrical 13/13, clocks 16/16; functional setup +16.3 ps at SS, hold +6.9 ps at FF"
+r24,"RTL of fdbf009 (32,783 cells)",309.744x88.290,eco,,,,0,1,,,900,"make final from the tree stage: the ECO's three routing passes left one M6 short (tl_tx_data[676] to tl_tx_data[692]) at the foot of SRAM 2; extraction refused the layout (RCX-0577)","reroute the nets that markers name (r25)"
+r25,"as r24",309.744x88.290,eco,,,,0,23,,,1300,"ECO destroyed and rerouted the wires of nets named by markers: 3 markers became 6, then 23; diverging, stopped","reverted; the cure belongs to the floorplan (pin order or strip height)"
