@@ -23,3 +23,4 @@ r22,"as r18",309.744x88.290,eco,,,,0,3,,,1740,"the final flow on the newer netli
 r23,"as r14",309.744x88.290,final+gds,4.4,0.0,7.9,0,0,44762,49.5,70,"the current ECO (two rounds) and final stage run on the r21 routed block under the revised constraints: hold -5.6 to +5.6 ps, pins over limits 4 to 0; delivered as build/layout/final.*","sign-off: slack 36/36, electrical 13/13, clocks 16/16; functional setup +16.3 ps at SS, hold +6.9 ps at FF"
 r24,"RTL of fdbf009 (32,783 cells)",309.744x88.290,eco,,,,0,1,,,900,"make final from the tree stage: the ECO's three routing passes left one M6 short (tl_tx_data[676] to tl_tx_data[692]) at the foot of SRAM 2; extraction refused the layout (RCX-0577)","reroute the nets that markers name (r25)"
 r25,"as r24",309.744x88.290,eco,,,,0,23,,,1300,"ECO destroyed and rerouted the wires of nets named by markers: 3 markers became 6, then 23; diverging, stopped","reverted; the cure belongs to the floorplan (pin order or strip height)"
+r23s,"as r23",309.744x88.290,signoff,16.3,0.0,6.9,0,0,44762,44.0,1760,"whole sign-off: 27 checks pass; ir fails at 16.7% against 3% (SRAM 3); record had no row yet","denser grid over the SRAMs; --record"

@@ -10,11 +10,44 @@ in-order flits to the transaction layer. It is one flat block in ASAP7 at
 
 ![Routed block](doc/layout.png)
 
-STATUS_PLACEHOLDER
+The picture is the routed base revision of run r23, drawn by
+`make route-picture` (`flow/picture.tcl`) and reduced to 800 pixels.
+
+**Not signed off.** The whole sign-off run on the r23 layout
+(`signoff run signoff/culantro_rpl.toml`, recorded in `runs/`) passes every check
+but static IR drop: 13.3% on VDD and 16.7% on VSS against 3%, at SRAM 3. The
+SRAM clock lead of the specification (40 ps at the fast corner) is missed on
+two SRAMs. A rebuild of the layout from a clean checkout (`make final`) now
+stops at the ECO with one router short at the foot of SRAM 2, so `make signoff`
+does not yet reproduce r23. Each open item is listed with its figure in
+`signoff/pending`. The final revision (selective replay) is not started.
+
+The block is one flat level, so its own timing is its flat timing.
 
 ## Targets and results
 
-RESULTS_PLACEHOLDER
+Figures are from the whole sign-off run on the r23 layout unless the row says
+otherwise. The r23 netlist is proved equal to the RTL of this commit by
+sign-off's rtl and equiv checks.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock | 941 ps | met: setup +16.3 ps at SS, hold +6.9 ps at FF | sign-off slack, r23 |
+| shift mode | 10 ns | met: setup +687 ps at SS | sign-off slack, r23 |
+| TL transmit to PHY transmit | 5 cycles | 5 | bench `latency` |
+| NAK to first replayed beat | 8 cycles | 6 | bench `nak` |
+| transmit rate | 2.0 cycles a flit | 2.000 | bench `workload` |
+| receive rate | 2.0 cycles a flit | 2.000 | bench `workload` |
+| ACK-retire loop | one cycle | met, +21 ps at SS | sign-off slack, r23 |
+| placed cells | about 48,000 (ceiling 96,000) | 44,762 | run r23 |
+| utilization, base netlist | 44% | 44.02% | `make check-floorplan` |
+| SLVT share | 25% of cells | 3.2% | `make check-clocks` |
+| static IR drop | 3% a rail | **13.3% VDD, 16.7% VSS** | sign-off ir, r23 |
+| SRAM clock lead at FF | 40 ps | **24.8 ps** (SRAM 7), 32.7 ps (SRAM 0) | run r23 |
+| scan | 40 chains, at most 450 | 40 chains, 394 at most, shift passes | `make scan-check` on the placement of `make ci` (the chain file of r23 was not kept) |
+| DRC, LVS | no new class of error | pass | sign-off drc, lvs, r23 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | 100% lines, 247 of 248 branches | sign-off coverage |
 
 ## Building
 
