@@ -380,3 +380,18 @@ The outline is set from the measured base netlist at 44% utilization and
 3.5:1, as the floorplan document derives: a core of 309.744 by 88.290 um
 (27,348 um2) in a die of 311.904 by 92.070 um. Both revisions keep it, with
 its pins, macro places and power grid.
+
+RTL freeze
+----------
+
+The base revision's RTL is frozen at commit ``fdbf009``, the last commit that
+changes ``rtl/``. The first whole sign-off run (run r23 in the run table) called
+for no RTL change: its rtl and equiv checks prove the routed netlist equal to
+this RTL, and every functional check passed. From here on an RTL change needs a
+reason from a report, a review or a failing test. CI runs coverage and mutants
+on every landing.
+
+The outline that 44% utilization of the measured base netlist gives is a core
+of 309.744 by 88.290 um (27,348 um2: 11,236 um2 of SRAMs plus 7,092 um2 of
+cells with scan flops divided by 0.44, at 3.51:1), in a die of 311.904 by
+92.070 um, as the floorplan document derives.

@@ -22,7 +22,10 @@ stops at the ECO with one router short at the foot of SRAM 2, so `make signoff`
 does not yet reproduce r23. Each open item is listed with its figure in
 `signoff/pending`. The final revision (selective replay) is not started.
 
-The block is one flat level, so its own timing is its flat timing.
+The RTL of the base revision is frozen at commit `fdbf009`, with a core of
+309.744 by 88.290 um in a die of 311.904 by 92.070 um (44.02% utilization
+of the measured base netlist). The block is one flat level, so its own timing
+is its flat timing.
 
 ## Targets and results
 
