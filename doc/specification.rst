@@ -285,8 +285,13 @@ Counters cross the other way through a request and acknowledge handshake. A
 write to ``SNAPSHOT`` toggles the request. The core copies all counters into a
 held snapshot and toggles its acknowledge. When the synchronized acknowledge
 equals the request, the ring loads its shadow copy from the held snapshot and
-clears the busy bit. Both toggles reset to zero, so a reset of either side
-leaves request and acknowledge equal once the other side has answered.
+clears the busy bit. The ring's request toggle resets to zero. The core's
+request synchronizer and its acknowledge flop are the only core flops without
+a reset: with a reset on the acknowledge, a snapshot started just after a core
+reset returned stale counters once ``clk`` was slowed to 4.7 ns, because the
+ring could see request and acknowledge equal before the core had answered.
+Without it the two sides settle after a reset of either one at any clock
+ratio tried (``clk`` from 941 ps to 9 ns).
 
 Test and clock gating
 ---------------------
