@@ -14,8 +14,10 @@ The picture is the routed base revision of run r23, drawn by
 `make route-picture` (`flow/picture.tcl`) and reduced to 800 pixels.
 
 **Not signed off.** The whole sign-off run on the r23 layout
-(`signoff run signoff/culantro_rpl.toml`, recorded in `runs/`) passes every check
-but static IR drop: 13.3% on VDD and 16.7% on VSS against 3%, at SRAM 3. The
+(`signoff run signoff/culantro_rpl.toml`, recorded in `runs/`) passes 27 checks and
+fails static IR drop: 13.3% on VDD and 16.7% on VSS against 3%, at SRAM 3. Its
+record check failed only for want of a first row, which a run with `--record`
+has since written to `runs/signoff.csv`. The
 SRAM clock lead of the specification (40 ps at the fast corner) is missed on
 two SRAMs. A rebuild of the layout from a clean checkout (`make final`) now
 stops at the ECO with one router short at the foot of SRAM 2, so `make signoff`
