@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_slow_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_region_adjustment $m6_foot -layer M6 -adjustment $m6_foot_adjustment
 
 global_route -congestion_report_file $build/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing

@@ -17,7 +17,7 @@ set row_site asap7sc7p5t
 # macros
 set macro_width 16.72
 set macro_height 84.0
-set pair_x {38.718 94.176 149.580}
+set pair_x {38.718 98.172 157.626}
 set macro_halo 1.5
 
 # pins
@@ -44,10 +44,6 @@ set tap_distance 25
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.80
-# The transmit wires from the TL pins cross SRAMs 1 and 2 on M6 near the south edge. Global routing fills
-# that band beyond what detailed routing can clear, so it gets a quarter less M6 there (die coordinates).
-set m6_foot {38 0 132 20}
-set m6_foot_adjustment 0.25
 
 # clock tree (ps)
 # Clock pins must stay within 60 ps of slew at the typical corner; 50 ps at the slow one leaves room.
