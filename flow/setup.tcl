@@ -48,7 +48,9 @@ set place_density 0.80
 # clock tree (ps)
 # Clock pins must stay within 60 ps of slew at the typical corner; 50 ps at the slow one leaves room.
 set clock_max_slew 50
-set sram_clock_lead 45
+# Routing and hold repair move the arrivals after the tree, so the tree aims above the 40 ps that the routed
+# block must show
+set sram_clock_lead 55
 
 # repair (ps)
 set setup_margin 10
