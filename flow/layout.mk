@@ -28,7 +28,7 @@ endef
 layout_stamp = $(call content_stamp,$(PNR) -version; sha256sum $(1))
 
 .PHONY: outline floorplan cut-demand place-global place cts global-route route fill eco final gds
-.PHONY: layout-picture route-picture check-floorplan test-check-floorplan check-targets
+.PHONY: layout-picture route-picture check-floorplan test-check-floorplan check-targets ir-estimate
 
 outline: $(NETLIST)
 	$(LAYOUT_ENV) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/outline.tcl | grep -E '^(cell|core)'
@@ -168,3 +168,11 @@ test-check-floorplan: $(LAYOUT_BUILD)/3_place.odb flow/check_floorplan.tcl tests
 	  echo "check passed a flipped macro"; exit 1; \
 	fi
 	grep "FAIL macros" $(LAYOUT_BUILD)/macro_flipped.log
+
+# static drop estimate on the tree database, for comparing power grids (PDN_FILE=another grid)
+ir-estimate: $(LAYOUT_BUILD)/4_cts.odb flow/ir_estimate.tcl
+	mkdir -p $(LAYOUT_BUILD)/ir_estimate
+	$(LAYOUT_ENV) IR_ESTIMATE_OUT=$(abspath $(LAYOUT_BUILD)/ir_estimate) $(PNR) -threads $(LAYOUT_THREADS) \
+	  -exit flow/ir_estimate.tcl > $(LAYOUT_BUILD)/ir_estimate/estimate.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/ir_estimate/estimate.log; exit 1; }
+	@grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(LAYOUT_BUILD)/ir_estimate/estimate.log
