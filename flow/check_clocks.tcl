@@ -239,6 +239,11 @@ proc arrival {pin clock corner} {
 }
 
 # flop clock pins
+# OpenSTA passes no rising edge through a clock gate whose SE pin a case analysis holds at 1, as shift mode
+# does, so arrivals are read with scan_en free. The gate's delay does not depend on SE.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set sinks {}
 foreach clock {clk ring_clk} {
   set period [get_property [get_clocks $clock] period]
@@ -266,6 +271,10 @@ foreach clock {clk ring_clk} {
   }
   verdict [expr {$missing == 0}] $clock \
     "[dict size [dict get $sinks $clock]] flops, period $period ps, $missing arrivals not found"
+}
+
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
 }
 
 # port registers

@@ -7,6 +7,22 @@ set ::scan_en_free 0
 read_sdc $func_sdc
 set_slow_wire_rc
 
+# A net that drives nothing, such as a full adder's carry whose loads repair removed, gets no wire and so no
+# parasitics. It is taken off its driver.
+set dangling {}
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0 && [llength $iterms] == 1
+      && [[lindex $iterms 0] isOutputSignal]} {
+    lappend dangling $net
+  }
+}
+foreach net $dangling {
+  [lindex [$net getITerms] 0] disconnect
+  odb::dbNet_destroy $net
+}
+puts "nets without a load removed: [llength $dangling]"
+
 # written before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
