@@ -72,12 +72,14 @@ ci:
 # Whole sign-off from the committed files: every stage to GDS, the sign-off command, then the
 # project's own checks. Every part runs; the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff/culantro_rpl
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@$(call need,signoff)
 	$(MAKE) final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-check NETLIST=build/layout/final.v CHAINS=build/layout/scan_chains.txt || status=1; \
 	$(MAKE) check-floorplan || status=1; \
