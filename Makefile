@@ -84,4 +84,5 @@ signoff:
 	$(MAKE) scan-check NETLIST=build/layout/final.v CHAINS=build/layout/scan_chains.txt || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clocks CLOCKS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) -j 6 views || status=1; \
 	exit $$status

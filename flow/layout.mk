@@ -28,7 +28,7 @@ endef
 layout_stamp = $(call content_stamp,$(PNR) -version; sha256sum $(1))
 
 .PHONY: outline floorplan cut-demand place-global place cts global-route route fill eco final gds
-.PHONY: layout-picture route-picture check-floorplan test-check-floorplan check-targets ir-estimate
+.PHONY: layout-picture route-picture check-floorplan test-check-floorplan check-targets ir-estimate views
 
 outline: $(NETLIST)
 	$(LAYOUT_ENV) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/outline.tcl | grep -E '^(cell|core)'
@@ -176,3 +176,21 @@ ir-estimate: $(LAYOUT_BUILD)/4_cts.odb flow/ir_estimate.tcl
 	  -exit flow/ir_estimate.tcl > $(LAYOUT_BUILD)/ir_estimate/estimate.log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/ir_estimate/estimate.log; exit 1; }
 	@grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(LAYOUT_BUILD)/ir_estimate/estimate.log
+
+# hand-off views: Liberty models and resolved SDC by mode and corner, LEF abstract, netlist, SPEF, DEF, GDS
+VIEWS_DIR := build/views
+VIEW_SETS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+
+views: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/culantro_rpl_$(set).lib) $(LAYOUT_BUILD)/final.gds
+	test -s $(VIEWS_DIR)/culantro_rpl.lef
+	cp $(LAYOUT_BUILD)/final.v $(VIEWS_DIR)/culantro_rpl.v
+	cp $(LAYOUT_BUILD)/final.spef $(VIEWS_DIR)/culantro_rpl.spef
+	cp $(LAYOUT_BUILD)/final.def $(VIEWS_DIR)/culantro_rpl.def
+	cp $(LAYOUT_BUILD)/final.gds $(VIEWS_DIR)/culantro_rpl.gds
+	@ls $(VIEWS_DIR) | grep -v -e '\.log$$' -e '_model\.sdc$$'
+
+$(VIEWS_DIR)/culantro_rpl_%.lib: $(LAYOUT_BUILD)/final.odb flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_MODE=$(word 1,$(subst _, ,$*)) \
+	  VIEWS_CORNER=$(word 2,$(subst _, ,$*)) $(PNR) -threads 2 -exit flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
