@@ -220,8 +220,44 @@ read_sdc $::env(CLOCKS_SDC_$mode)
 if {[info exists ::env(CLOCKS_SPEF_DIR)] && $::env(CLOCKS_SPEF_DIR) ne ""} {
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
   if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-    verdict [expr {$unannotated == 0}] parasitics \
-      "$unannotated nets without parasitics[expr {$unannotated ? ", report: [string map {\n { | }} [string range [string trim $text] 0 600]]" : ""}]"
+    # Pin names stand one a line between the count and the next 'Found' line.
+    set names {}
+    set listing 0
+    foreach line [split $text \n] {
+      if {[regexp {^Found \d+ unannotated drivers} [string trim $line]]} {
+        set listing 1
+      } elseif {[string match Found* [string trim $line]]} {
+        set listing 0
+      } elseif {$listing && [string trim $line] ne ""} {
+        lappend names [string trim $line]
+      }
+    }
+
+    # An output pin that drives nothing, such as a full adder's unused carry, has no wire and nothing to
+    # time, so it is named but not counted. A name that does not resolve counts as a miss.
+    set loaded {}
+    set unloaded {}
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        lappend loaded $name
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                         || [llength [get_ports -quiet -of_objects $net]])} {
+        lappend loaded $name
+      } else {
+        lappend unloaded $name
+      }
+    }
+    if {[llength $names] != $unannotated} {
+      verdict 0 parasitics "$unannotated unannotated drivers counted, [llength $names] read from the report"
+    } else {
+      verdict [expr {[llength $loaded] == 0}] parasitics [format "%d nets without parasitics%s%s" \
+        [llength $loaded] [expr {[llength $loaded] ? ": [lrange $loaded 0 9]" : ""}] \
+        [expr {[llength $unloaded] ? ", and [llength $unloaded] driver pins without a load left out: [lrange $unloaded 0 9]" : ""}]]
+    }
   } else {
     verdict 0 parasitics "no annotation count in: [string range $text 0 200]"
   }

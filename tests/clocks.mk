@@ -17,7 +17,7 @@ clocks_run = CLOCKS_DIR=$(abspath $(1)) CLOCKS_DEF=$(abspath $(2)) CLOCKS_NETLIS
     CLOCKS_SDC_func=$(abspath $(CLOCKS_SDC_func)) CLOCKS_SDC_shift=$(abspath $(CLOCKS_SDC_shift)) \
     CLOCKS_THREADS=$(CLOCKS_THREADS) $(OPENROAD) -no_init -threads 1 -exit flow/check_clocks.tcl
 
-.PHONY: check-clocks test-check-clocks
+.PHONY: check-clocks test-check-clocks test-check-clocks-parasitics
 
 check-clocks: flow/check_clocks.tcl
 	@mkdir -p $(CLOCKS_DIR)
@@ -54,3 +54,25 @@ test-check-clocks: flow/check_clocks.tcl tests/cases/clocks_sram_late.py tests/c
 	    $(call clocks_expect_failure,sram_late,$(CLOCKS_CASES_DIR)/sram_late.def,$(CLOCKS_NETLIST),^FAIL sram lead func .*u_replay_buffer.g_macro.0.); \
 	    $(call clocks_expect_failure,slvt,$(CLOCKS_DEF),$(CLOCKS_CASES_DIR)/slvt.v,^FAIL slvt_share); \
 	    exit $$failed
+
+# The parasitics item reads the sign-off extraction, so its bad input is that extraction with the first
+# net taken out of each corner's SPEF.
+test-check-clocks-parasitics: flow/check_clocks.tcl
+	@test -n "$(CLOCKS_SPEF_DIR)" -a -f "$(CLOCKS_SPEF_DIR)/SS.spef" \
+	    || { echo "$@ needs CLOCKS_SPEF_DIR, the folder of the sign-off extraction" >&2; exit 1; }
+	@rm -rf $(CLOCKS_CASES_DIR)/spef_cut && mkdir -p $(CLOCKS_CASES_DIR)/spef_cut/spef
+	@for corner in SS TT FF; do \
+	    awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	        $(CLOCKS_SPEF_DIR)/$$corner.spef > $(CLOCKS_CASES_DIR)/spef_cut/spef/$$corner.spef; \
+	    cmp -s $(CLOCKS_SPEF_DIR)/$$corner.spef $(CLOCKS_CASES_DIR)/spef_cut/spef/$$corner.spef \
+	        && { echo "the case did not change $$corner.spef" >&2; exit 1; } || true; \
+	done
+	@status=0; \
+	    $(call clocks_run,$(CLOCKS_CASES_DIR)/spef_cut,$(CLOCKS_DEF),$(CLOCKS_NETLIST),$(CLOCKS_CASES_DIR)/spef_cut/spef) \
+	    > $(CLOCKS_CASES_DIR)/spef_cut/check.log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] && grep -Eq '^FAIL parasitics: [1-9][0-9]* nets without parasitics' $(CLOCKS_CASES_DIR)/spef_cut/report.txt; then \
+	        echo "spef_cut: check failed as expected: $$(grep -E '^FAIL parasitics' $(CLOCKS_CASES_DIR)/spef_cut/report.txt | head -n 1)"; \
+	    else \
+	        echo "spef_cut: check did not fail as expected (exit $$status), see $(CLOCKS_CASES_DIR)/spef_cut/check.log" >&2; \
+	        exit 1; \
+	    fi
