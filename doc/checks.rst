@@ -210,6 +210,13 @@ left out of every figure. The SLVT share counts cells and not area.
 
 In ``shift`` the timer gives the flops behind the ICG cells only the falling
 edge of their clock once ``scan_en`` is held at 1, so they have no rising
-arrival and the shift session fails on them (seen on the routed block with the
-sign-off extraction). The check reports this as a failure and does not fall
-back to the functional arrivals.
+arrival (40,320 arrivals over the three corners on the routed block of run
+r26). The shift session therefore frees ``scan_en`` while it reads the
+arrivals, since the delay through a clock gate does not depend on its SE pin,
+and holds it at 1 again before it looks for port registers and SRAM launching
+flops.
+
+The final stage of the flow removes nets that drive nothing (three full-adder
+carry outputs in run r27 whose loads repair had taken away). They get no wire
+and so no parasitics, and the check would otherwise count them as nets without
+an extraction.

@@ -143,7 +143,8 @@ Budgets
      - Balanced tree, gates at matched depth, ICGx2 per 128-bit slice, an own
        x6 buffer per SRAM clock pin with at least 40 ps lead at the fast
        corner.
-     - Runs r04 to r06 (clock tree); sign-off's clocks and slack checks on the routed block.
+     - Runs r04 to r06 (clock tree); sign-off's clocks and slack checks on the routed block;
+       ``make check-clocks`` (SRAM lead 49.3 ps or more at FF, run r28).
 
 Second reading
 --------------

@@ -17,6 +17,7 @@ target              database               step
 ``fill``            ``5_3_fill``           filler cells, supply connections
 ``eco``             ``6_eco``              router DRC pass, timing repair on extracted wires
 ``final``           ``final``              final database, DEF and netlist, GDS, picture
+``views``           ``build/views``        hand-off views (see Hand-off views)
 ==================  =====================  ==============================================
 
 A stage is run again when the content of its inputs changes (scripts, settings, constraints, the
@@ -24,7 +25,7 @@ database before it and the version of the router), not when only their dates do.
 in ``flow/setup.tcl``, by stage. The figures on this page name the run in ``runs/`` that made them
 (``runs/runs.csv`` has all of them). The RTL changed during this work, so the runs do not all have
 the same netlist: the outline comes from the first synthesized netlist (32,760 cells, 15,141 flops,
-106 clock gates), and run r21 from a later one (32,783 cells, 15,143 flops).
+106 clock gates), and runs r21 to r28 from later ones (32,783 cells, 15,143 flops).
 
 Outline
 -------
@@ -73,9 +74,14 @@ an SRAM, each less the tracks that supply straps and rails cover. The demand mod
   register sits,
 * each SRAM has 11 control nets (address, enables, clock) from the block centre.
 
-The search keeps every street at least 22 um wide, which is the room that the transmit registers
-of two 128-bit SRAM faces need at the placement density. On the frozen outline it returns the same
-pair positions as on the development netlist. The result, in core coordinates:
+A search with every street at least 22 um wide, which is the room that the transmit registers of
+two 128-bit SRAM faces need at the placement density, gave pairs at 38.718, 94.176 and 149.580 um
+(worst cut 62.8%). That floorplan placed streets 2 and 3 full from top to bottom while the wide
+street stayed a third empty, and global routing overflowed on M6 at the foot of the SRAM 2 and SRAM 3
+pin edges, where the detailed route then kept 1 to 3 markers (runs r20 to r25). Streets 2 and 3 are
+therefore 26 um wide, taken from the wide street, and street 1, which had room to spare, stays at
+22 um. The same search with every street at 26 um gives a worst cut of 71.5%, and this choice 65.0%
+(``flow/cut_demand.py --pairs``). The result, in core coordinates:
 
 =========  ===========  ===========  ==========================
 column     x (um)       orientation  beat bits stored
@@ -83,17 +89,17 @@ column     x (um)       orientation  beat bits stored
 SRAM 0     0.000        MY           127..0
 SRAM 1     38.718       R0           255..128
 SRAM 2     55.438       MY           383..256
-SRAM 3     94.176       R0           511..384
-SRAM 4     110.896      MY           639..512
-SRAM 5     149.580      R0           767..640
-SRAM 6     166.300      MY           895..768
+SRAM 3     98.172       R0           511..384
+SRAM 4     114.892      MY           639..512
+SRAM 5     157.626      R0           767..640
+SRAM 6     174.346      MY           895..768
 SRAM 7     293.024      R0           1023..896
 =========  ===========  ===========  ==========================
 
 Macro *k* is the replay buffer's SRAM *k* and stores beat bits 128k+127 to 128k, with beat bit
 128k+j on its ``wd_in[j]`` and ``rd_out[j]``. The SRAMs are found by instance name in dictionary
 order, so the replay buffer's instance names must sort in bank order. The fourth street, from
-183.0 to 293.0 um, is the wide one: it stands over the upper 64% of the PHY receive pins and over
+191.1 to 293.0 um, is the wide one: it stands over the upper half of the PHY receive pins and over
 the TL receive pins (SRAMs 5 and 6 cover the rest of the PHY receive pins), and holds the receive
 path and the registers of SRAMs 6 and 7.
 
@@ -103,16 +109,16 @@ Per-cut demand of this floorplan (``build/layout/2_cut_demand.txt``):
 region   from (um)  to (um)   demand  tracks  load
 =======  =========  ========  ======  ======  =====
 SRAM 0   0.00       16.72     219     1570    13.9%
-street   16.72      38.72     502     5171    9.7%
-SRAM 1   38.72      55.44     961     1530    62.8%
+street   16.72      38.72     502     5136    9.8%
+SRAM 1   38.72      55.44     977     1550    63.0%
 SRAM 2   55.44      72.16     969     1550    62.5%
-street   72.16      94.18     1043    5101    20.4%
-SRAM 3   94.18      110.90    845     1560    54.2%
-SRAM 4   110.90     127.62    844     1570    53.8%
-street   127.62     149.58    734     5171    14.2%
-SRAM 5   149.58     166.30    923     1530    60.3%
-SRAM 6   166.30     183.02    903     1570    57.5%
-street   183.02     293.02    1291    5101    25.3%
+street   72.16      98.17     1057    5101    20.7%
+SRAM 3   98.17      114.89    775     1530    50.7%
+SRAM 4   114.89     131.61    791     1570    50.4%
+street   131.61     157.63    823     5136    16.0%
+SRAM 5   157.63     174.35    1007    1550    65.0%
+SRAM 6   174.35     191.07    999     1550    64.5%
+street   191.07     293.02    1291    5101    25.3%
 SRAM 7   293.02     309.74    218     1570    13.9%
 =======  =========  ========  ======  ======  =====
 
@@ -157,17 +163,48 @@ Power grid
 layer       shape                     purpose
 ==========  ========================  ======================================
 M1, M2      0.018 um rails            cell rows
-M5          0.12 um, 10.8 um pitch    light mesh in the streets
-M6          0.288 um, 10.8 um pitch   light mesh in the streets
+M5          0.12 um, 5.4 um pitch     takes the rails up in the streets
+M6          0.288 um, 10.8 um pitch   mesh in the streets
 M5 on SRAM  0.12 um, 4.32 um pitch    picks up the SRAMs' M4 supply bars
 M6 on SRAM  0.288 um, 21.6 um pitch   joins the SRAM straps to M7
-M7          0.544 um, 21.6 um pitch   reaches M8
-M8, M9      1.6 um, 21.6 um pitch     block supply, pins on M9
+M7          0.544 um, 10.8 um pitch   reaches M8, at least one of each net
+                                      over every SRAM
+M8, M9      1.6 um, 10.8 um pitch     block supply, pins on M9
 ==========  ========================  ======================================
 
-The M6 straps over the SRAMs are half as dense as in the streets, since M6 is the only horizontal
-signal layer there. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
-0.114 um, to meet the via spacing rules. Signal routing uses M2 to M7 (M1 only for pin access),
+The pitch is that of one net, with the VSS strap beside the VDD strap. The M6 straps over the SRAMs are
+half as dense as in the streets, since M6 is the only horizontal signal layer there. The vias from
+M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, to meet the via spacing rules.
+
+Sign-off feeds each net at its M9 pins and takes every SRAM at 4 mW, drawn at the macro's centre. On
+the first grid (M5 at 10.8 um, M7 to M9 at 21.6 um) SRAM 3, which stood between two M7 straps, dropped
+93 mV on VDD and 117 mV on VSS, and the channel between SRAMs 2 and 3 about 30 mV (run r23, against
+21 mV allowed). ``make ir-estimate`` ranks grids before a layout run. It rebuilds the grid of
+``PDN_FILE`` on the tree database and solves both nets with the placement's own power at 10%
+activity, 4 mW an SRAM, the platform's layer resistances and the M9 pins as feeds. Its figures are
+not sign-off's, but they order the candidates. On the tree database of run r26:
+
+==========================================  ==============  ==============
+grid                                        worst VDD (mV)  worst VSS (mV)
+==========================================  ==============  ==============
+first grid                                  266 (SRAM 4)    268 (SRAM 4)
+M7 to M9 at 10.8 um                         19.2            16.8
+and M5 at 5.4 um                            10.8            12.5
+and M6 on SRAM at 10.8 um                   9.3             8.5
+==========================================  ==============  ==============
+
+On the first grid it is SRAM 4 here, since the pairs moved (see Macros), that stands between two
+M7 straps. The last step takes M6 tracks over the SRAMs for 1.5 to 4 mV and is not used.
+
+Sign-off on the third grid (run r26) read 2.69% on VDD and 2.19% on VSS, worst at the foot of
+street 2, where the cell rails end at SRAM 2's halo 5.1 um from the next M5 strap. With the cell
+powers of that sign-off run (``INSTANCE_POWER``, its table of instances) on the r26 routed block,
+the estimate read 20.8 and 16.7 mV for that grid, and 13.2 and 12.5 mV with the M5 straps offset
+by 3.672 um instead of 2.7 um, which puts one within 2.7 um of every street edge at the same strap
+count. That grid is the one adopted, and sign-off reads 1.55% on VDD and 1.67% on VSS on it (run
+r28).
+
+Signal routing uses M2 to M7 (M1 only for pin access),
 clock routing M4 to M7. Tap cells (TAPCELL_ASAP7_75t_R) are placed by ``tapcell`` at a distance of 25 um
 and as end caps at every row end, including the rows beside the SRAMs.
 
@@ -200,17 +237,17 @@ streets. Then ``repair_design``, ``detailed_placement`` and ``check_placement`` 
 route gives the congestion report. The picture (``build/layout/3_place.png``) is drawn at 0.2 um a
 pixel. Coarser than that, the viewer leaves out cells a row high.
 
-Results of ``make place`` (run r21), slow corner (SS, 0.63 V, 100 C), ideal clocks, placement
+Results of ``make place`` (run r28), slow corner (SS, 0.63 V, 100 C), ideal clocks, placement
 parasitics, functional mode:
 
 ================================  ===============================================
-placed cells                      36,624 (3,274 taps besides)
-placed cell area                  7,225 um2 (44.8% of core less SRAMs)
-worst setup slack                 -17.1 ps
-total negative slack              -17.1 ps
+placed cells                      36,951 (3,109 taps besides)
+placed cell area                  7,342 um2 (45.6% of core less SRAMs)
+worst setup slack                 +22.7 ps
+total negative slack              0
 global route overflow             0
-run time (8 threads)              floorplan 2 s, global placement 10 s, placement
-                                  and global route 7 s
+run time (8 threads)              global placement 8 s, placement and global
+                                  route 6 s (run r26)
 ================================  ===============================================
 
 Clock tree
@@ -228,16 +265,19 @@ about 120 ps less than a register path before repair.
 The SRAM clock pins are disconnected before the tree is built, because the tree builder would
 otherwise treat them as registers. Each then gets its own BUFx6f beside its pin edge, fed from the
 ungated part of the tree. The tap is found by climbing from the launching register nearest the
-SRAM's clock pin until the SRAM clock leads the earliest register launching into it by 45 ps at
-the fast corner, or the root buffer's output is reached. ``build/layout/4_cts_sram_clock.txt`` lists
-the result. In run r21 five SRAMs take the root buffer's output and three a first-level net, and
-the lead over the earliest launching register is 24.8 to 59.2 ps (32.7 ps for SRAM 0 and 24.8 ps
-for SRAM 7, the two at the core edges, whose taps are furthest from the root). The registers that
-lead too little are the few ungated ones (address, enables); the write data come from gated
-registers some 15 to 25 ps later. A larger lead is not had from the tree alone: two more stages
-under every first-level branch gave 33 to 78 ps but broke hold on the SRAM read paths at the slow
-corner (run r06), because the SRAM has a typical view only and its clock-to-output does not grow
-at SS. Hold buffers on the SRAM inputs make up the rest.
+SRAM's clock pin until the SRAM clock leads the earliest register launching into it by 55 ps at
+the fast corner, or the root buffer's output is reached. The routed block must show 40 ps, and
+routing and repair move the arrivals, hence the higher aim. ``build/layout/4_cts_sram_clock.txt``
+lists the result. In run r28 seven SRAMs take the root buffer's output and one a first-level net.
+Before repair the lead over the earliest launching register is 25.4 to 60.4 ps, and it is shortest
+for SRAM 7 and SRAM 0, the two at the core edges, whose clock wires run furthest from the root. The
+registers that lead least are the few ungated ones that launch into every SRAM, such as the write
+slot (seen on run r26). On the routed block, over the mean of the launching flops as ``make
+check-clocks`` measures it, every SRAM leads by 49.3 ps or more at FF (run r28, SRAM 3 the least).
+
+A larger lead is not had from the tree alone: two more stages under every first-level branch gave
+33 to 78 ps but broke hold on the SRAM read paths at the slow corner (run r06), because the SRAM has
+a typical view only and its clock-to-output does not grow at SS.
 
 After the tree, ``::clock_tree_built`` is set and the constraints are read again, so that the port
 budgets count from the tree's mean arrival. Setup and then hold (margin 5 ps) are repaired with both
@@ -251,24 +291,24 @@ functional timing, because the 15,000 ``scan_en`` paths otherwise pull the place
 against -33 ps at placement, runs r12 and r13). Reports that stand for the functional mode read the
 constraints again with ``scan_en`` at 0.
 
-Results of ``make cts`` (run r21), estimated wires:
+Results of ``make cts`` (run r28), estimated wires:
 
 ================================  ===============================================
-``clk`` tree                      661 buffers, 14,943 sinks, latency 225.8 to
-                                  257.1 ps (SS), skew 31.3 ps, slew at most
-                                  39.0 ps
-``ring_clk`` tree                 18 buffers, 200 sinks, latency 152.2 to
-                                  153.4 ps (SS), skew 1.2 ps
-worst setup slack (SS, FF)        -8.9 ps (-1.86 ns before repair, on ``scan_en``)
-worst hold slack (SS, FF)         +5.2 ps
-run time                          33 s
+``clk`` tree                      878 buffers, 14,943 sinks, latency 219.9 to
+                                  242.5 ps (SS), skew 22.7 ps, slew at most
+                                  38.6 ps
+``ring_clk`` tree                 20 buffers, 200 sinks, latency 153.3 to
+                                  154.9 ps (SS), skew 1.6 ps
+worst setup slack (SS, FF)        -7.8 ps after repair (-1.39 ns before, on
+                                  ``scan_en``)
+worst hold slack (SS, FF)         +5.7 ps
+run time                          27 s (run r26)
 ================================  ===============================================
 
 Routing
 -------
 
-``flow/global_route.tcl`` routes on M2 to M7 (clocks on M4 to M7), with a quarter of the M6
-capacity taken away in the band south of y = 20 um between x = 38 and 132 um (die), repairs setup
+``flow/global_route.tcl`` routes on M2 to M7 (clocks on M4 to M7), repairs setup
 and then hold on the routed wires, gives every port that meets logic other than a buffer or an inverter a buffer of
 its own (14 in run r08, kept by ``set_dont_touch``), legalizes and routes all nets again. Keeping the
 routes of the untouched nets instead held the repaired timing but left the detailed router over
@@ -276,10 +316,15 @@ routes of the untouched nets instead held the repaired timing but left the detai
 stage. ``flow/route.tcl`` runs the detailed router and the antenna check, ``flow/fill.tcl`` fills
 every row gap with FILLER and FILLERxp5 cells of all three thresholds and connects the supplies.
 
-The band is where the TL transmit wires of SRAMs 3 to 7 run east from their pins, which lie west of
-x = 77 um, over SRAMs 1 and 2, where M6 is the only horizontal layer. Global routing fills it beyond
-what detailed routing can clear (138% at the foot of SRAM 2's pin edge), and on one netlist the
-detailed route stopped there with 43 markers. With the cut it came down to 3 (run r20).
+The TL transmit wires of SRAMs 3 to 7 run east from their pins, which lie west of x = 77 um, over
+SRAMs 1 and 2, where M6 is the only horizontal layer, and into the foot of street 2. On the first
+pair positions global routing filled that corner beyond what detailed routing can clear (138% at
+the foot of SRAM 2's pin edge). The detailed route stopped there with 43 markers (run r20), and
+with a quarter of the M6 capacity taken away in a band along the south edge with 3 (runs r20 to
+r24), one of which the ECO's routing passes could not clear. With streets 2 and 3 widened (see
+Macros) the band cut only added overflow (68 against 15 tracks at the first global route, runs r26b
+and r26d), so it was dropped. Global routing then ends with no overflow and the detailed route
+with no marker (run r26).
 
 ``flow/eco.tcl`` repairs what is left on the routed block. It runs the detailed router again, up to
 three passes while markers remain (fillers can break spacing beside wires), and writes the stage
@@ -290,34 +335,27 @@ to three rounds remove the fillers, open an incremental global route, run ``repa
 again and write the stage.
 ``flow/final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` and the routed timing reports.
 
-Results (run r21, made before the M6 cut in the south band and before the ECO rounds; the router's
-own extraction, slow corner for setup and fast for hold, functional mode):
+Results (run r28; the router's own extraction, slow corner for setup and fast for hold, functional
+mode):
 
 ================================  ===============================================
 global route overflow             0
-setup after global route          -10.3 ps (TNS -19.8 ps), hold +1.3 ps
-detailed route markers            0
+setup after global route          -1.6 ps (TNS -1.6 ps), hold +4.9 ps
+detailed route markers            0, after 16 s
 antenna violations                0
-routed setup before the ECO       -79.7 ps, hold +6.1 ps
-after the ECO                     setup +4.4 ps, hold +7.9 ps
-pins over slew limits             3 (up to 473 ps against 320 ps)
-cells (no fill, no taps)          44,579, of which 7,220 hold buffers
-placed cells over free core       49.5% (7,967 um2)
-filler cells                      223,630
-run time (8 threads)              whole flow from the netlist 2.5 min: tree 33 s,
-                                  global route 23 s, detailed route 21 s, ECO 18 s,
-                                  GDS 41 s
+routed setup before the ECO       -34.8 ps, hold +6.1 ps, 119 pins over limits
+after the ECO (three rounds)      setup +11.2 ps, hold +7.1 ps, no pin over a
+                                  limit
+cells (no fill, no taps)          48,247 with the SRAMs, of which 5,829 hold
+                                  buffers
+placed cells over free core       51.3% (8,268 um2)
+filler cells                      216,235
+run time (8 threads)              floorplan to GDS 4.2 min: tree 43 s, global
+                                  route 31 s, detailed route 18 s, ECO 55 s
 ================================  ===============================================
 
-The delivered files (``build/layout/final.*``, run r23) are the present ECO stage, with its rounds,
-and the final stage run on the r21 routed block under the constraints as revised to time the ring
-scan ports on ``ring_clk``. Two rounds padded the one new hold path and cleared the 3 slew pins
-(setup +4.4 ps, hold +7.9 ps, no pin over a limit, no routing marker, 44,762 cells of which 7,401
-hold buffers).
-
-On the next netlist (runs r20 and r22) the detailed route kept 3 markers at the foot of SRAM 2's
-pin edge after 18 minutes, and the ECO's routing passes did not clear them. That run was stopped,
-so the stage databases in ``build/layout`` belong to that netlist, not to the final files.
+The ECO rounds recover the routed setup on the extracted wires. The delivered files
+(``build/layout/final.*``) are those of run r28, made by ``make signoff`` on a clean checkout.
 
 GDS
 ---
@@ -329,6 +367,31 @@ layouts (R, L and SL) read in their place. Routing goes to datatype 0 and pin sh
 which the sign-off decks read as metal too, with the port labels on datatype 2. The SRAM has no
 layout in the kit and stays an empty cell, which sign-off treats as a black box. Any other empty
 cell fails the step.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block to ``build/views``:
+
+=================================  ==============================================
+file                               content
+=================================  ==============================================
+``culantro_rpl.lef``               abstract with every used layer blocked over the
+                                   die, pins on their layers
+``culantro_rpl_MODE_CORNER.lib``   timing model for ``func`` and ``shift`` at SS,
+                                   TT and FF
+``culantro_rpl_MODE_CORNER.sdc``   the mode's constraints as resolved on the
+                                   routed block, port budgets in numbers
+``culantro_rpl.v``                 routed netlist
+``culantro_rpl.spef``              the flow's extraction (platform rules)
+``culantro_rpl.def``, ``.gds``     the routed layout
+=================================  ==============================================
+
+Each model is written in a session of its own, with one corner's Liberty loaded, because with
+several corners loaded a fast model takes the slow delays. The models are written from the
+constraints less their ``set_driving_cell``, which the model would otherwise count into every input
+arc. The model leaves out path exceptions given with ``-through`` or ``-to``, such as the ring's
+crossing bounds, so it may be tighter there than the block.
 
 Checks
 ------
