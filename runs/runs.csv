@@ -24,3 +24,11 @@ r23,"as r14",309.744x88.290,final+gds,4.4,0.0,7.9,0,0,44762,49.5,70,"the current
 r24,"RTL of fdbf009 (32,783 cells)",309.744x88.290,eco,,,,0,1,,,900,"make final from the tree stage: the ECO's three routing passes left one M6 short (tl_tx_data[676] to tl_tx_data[692]) at the foot of SRAM 2; extraction refused the layout (RCX-0577)","reroute the nets that markers name (r25)"
 r25,"as r24",309.744x88.290,eco,,,,0,23,,,1300,"ECO destroyed and rerouted the wires of nets named by markers: 3 markers became 6, then 23; diverging, stopped","reverted; the cure belongs to the floorplan (pin order or strip height)"
 r23s,"as r23",309.744x88.290,signoff,16.3,0.0,6.9,0,0,44762,44.0,1760,"whole sign-off: 27 checks pass; ir fails at 16.7% against 3% (SRAM 3); record had no row yet","denser grid over the SRAMs; --record"
+r26a,"RTL of fdbf009 (32,783 cells)",309.744x88.290,global route,-44.3,-427.4,,264,,,,,"slack at placement; denser grid (M5 at 5.4 um, M7 to M9 at 10.8 um) on the first pair positions: overflow 264 tracks at the foot of SRAM 2's pin edge, as before","streets 2 and 3 widened (r26b)"
+r26b,"as r26a",309.744x88.290,global route,-8.5,-21.2,,68,,,,,"slack at placement; streets 2 and 3 at 26 um (pairs at 98.172 and 157.626 um), M6 band cut kept: overflow 68 tracks","band cut dropped (r26d)"
+r26c,"as r26a",309.744x88.290,global route,-17.2,-94.9,,311,,,,,"slack at placement; as r26b with a 55% partial blockage over the foot of street 2 during global placement: overflow 311 tracks","not adopted"
+r26d,"as r26a",309.744x88.290,global route,-8.5,-21.2,,15,,,,,"slack at placement; as r26b without the M6 band cut: overflow 15 tracks at the first global route","adopted for r26"
+r26e,"as r26a",309.744x88.290,global route,18.8,0.0,,208,,,,,"slack at placement; street 2 at 30 um, street 3 at 26 um, no band cut: overflow 208 tracks along the middle of SRAM 2's pin edge","not adopted"
+r26,"RTL of fdbf009 (32,783 cells)",309.744x88.290,signoff,7.8,0.0,6.6,0,0,45947,50.3,250,"denser grid, streets 2 and 3 at 26 um, no band cut, SRAM lead aim 55 ps: routed clean in 35 s; sign-off fails only on the stale ir pending row (2.69% VDD, 2.19% VSS) and on record; SRAM leads 59.6 ps or more","M5 offset 3.672 um for the street edges; nets without loads removed"
+r27,"as r26",309.744x88.290,final+gds,10.4,0.0,7.1,0,0,48247,51.3,310,"M5 offset: drop estimate 13.2 and 12.5 mV against 20.8 and 16.7 with r26's cell powers; ECO -34.8 to +11.2 ps in three rounds","clean-clone make signoff (r28)"
+r28,"as r26, synthesized again",309.744x88.290,signoff,19.1,0.0,5.3,0,0,48239,51.3,2970,"make signoff on a clean clone with --record: SIGNOFF PASS; IR 1.67%; own checks pass but the clock check, which counted three unloaded driver pins","clock check leaves unloaded pins out; rerun passes, SRAM lead 49.3 ps"
