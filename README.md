@@ -10,19 +10,17 @@ in-order flits to the transaction layer. It is one flat block in ASAP7 at
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed base revision of run r23, drawn by
+The picture is the routed base revision of run r28, drawn by
 `make route-picture` (`flow/picture.tcl`) and reduced to 800 pixels.
 
-**Not signed off.** The whole sign-off run on the r23 layout
-(`signoff run signoff/culantro_rpl.toml`, recorded in `runs/`) passes 27 checks and
-fails static IR drop: 13.3% on VDD and 16.7% on VSS against 3%, at SRAM 3. Its
-record check failed only for want of a first row, which a run with `--record`
-has since written to `runs/signoff.csv`. The
-SRAM clock lead of the specification (40 ps at the fast corner) is missed on
-two SRAMs. A rebuild of the layout from a clean checkout (`make final`) now
-stops at the ECO with one router short at the foot of SRAM 2, so `make signoff`
-does not yet reproduce r23. Each open item is listed with its figure in
-`signoff/pending`. The final revision (selective replay) is not started.
+**Base revision signed off.** `make signoff` on a clean checkout (run r28)
+rebuilt the block from the RTL to GDS and the whole sign-off run
+(`signoff run signoff/culantro_rpl.toml`) ended in SIGNOFF PASS, with its
+figures recorded in `runs/signoff.csv`. The project's own checks (reset
+X-check, scan shift, floorplan, clocks) pass on the same layout. The clock
+check failed in that run on three unloaded full-adder outputs, was corrected
+and passed when run again on the run's outputs, as `runs/` records. The final
+revision (selective replay) is not started.
 
 The RTL of the base revision is frozen at commit `fdbf009`, with a core of
 309.744 by 88.290 um in a die of 311.904 by 92.070 um (44.02% utilization
@@ -31,28 +29,28 @@ is its flat timing.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on the r23 layout unless the row says
-otherwise. The r23 netlist is proved equal to the RTL of this commit by
-sign-off's rtl and equiv checks.
+Figures are from the sign-off run of r28 unless the row says otherwise. The
+r28 netlist is proved equal to the RTL by sign-off's rtl and equiv checks.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 941 ps | met: setup +16.3 ps at SS, hold +6.9 ps at FF | sign-off slack, r23 |
-| shift mode | 10 ns | met: setup +687 ps at SS | sign-off slack, r23 |
+| core clock | 941 ps | met: setup +19.1 ps at SS, hold +5.3 ps at FF | sign-off slack |
+| shift mode | 10 ns | met: setup +697 ps at SS | sign-off slack |
 | TL transmit to PHY transmit | 5 cycles | 5 | bench `latency` |
 | NAK to first replayed beat | 8 cycles | 6 | bench `nak` |
 | transmit rate | 2.0 cycles a flit | 2.000 | bench `workload` |
 | receive rate | 2.0 cycles a flit | 2.000 | bench `workload` |
-| ACK-retire loop | one cycle | met, +21 ps at SS | sign-off slack, r23 |
-| placed cells | about 48,000 (ceiling 96,000) | 44,762 | run r23 |
+| ACK-retire loop | one cycle | met, +61 ps at SS | OpenSTA on the r28 sign-off extraction |
+| placed cells | about 48,000 (ceiling 96,000) | 48,239 | sign-off size |
 | utilization, base netlist | 44% | 44.02% | `make check-floorplan` |
-| SLVT share | 25% of cells | 3.2% | `make check-clocks` |
-| static IR drop | 3% a rail | **13.3% VDD, 16.7% VSS** | sign-off ir, r23 |
-| SRAM clock lead at FF | 40 ps | **24.8 ps** (SRAM 7), 32.7 ps (SRAM 0) | run r23 |
-| scan | 40 chains, at most 450 | 40 chains, 394 at most, shift passes | `make scan-check` on the placement of `make ci` (the chain file of r23 was not kept) |
-| DRC, LVS | no new class of error | pass | sign-off drc, lvs, r23 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | 100% lines, 247 of 248 branches | sign-off coverage |
+| SLVT share | 25% of cells | 12.2% | `make check-clocks` |
+| static IR drop | 3% a rail | 1.67% (VSS), 1.55% (VDD) | sign-off ir |
+| SRAM clock lead at FF | 40 ps | 49.3 ps at least (SRAM 3) | `make check-clocks` |
+| port registers around the mean arrival | 47 ps (5% of the period) | 21.1 ps at SS | sign-off clocks |
+| scan | 40 chains, at most 450 | 40 chains, 394 at most, shift passes | `make scan-check` on the final netlist |
+| DRC, LVS | no new class of error | pass | sign-off drc, lvs |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
 
 ## Building
 
@@ -70,7 +68,8 @@ result and is never committed.
 | `make bench` | the testbench, every run |
 | `make model` | the protocol models (not in CI) |
 | `make place`, `make route`, `make gds` | the layout flow by stage |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make views` | hand-off views of the routed block: LEF, Liberty and SDC by mode and corner, netlist, SPEF, DEF, GDS |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off, the project's own checks and the views |
 
 ## Documents
 
