@@ -65,6 +65,8 @@ r26   ``make final`` with the grid, streets and lead above, then  setup +7.8 ps,
 r27   M5 offset, nets without loads removed in the final stage    setup +10.4 ps, hold +7.1
                                                                   ps (flow)
 r28   ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone    SIGNOFF PASS
+r29   ``make signoff`` on a clean clone, after the clock check    SIGNOFF PASS, every own
+      fix and the views                                           check passes, exit 0
 ====  ==========================================================  ==========================
 
 r28 rebuilt everything from the committed files, synthesis included, in 50 minutes on 8 threads
@@ -107,3 +109,17 @@ each corner's SPEF, and the check failed on it (``clk``), as it must.
 
 Placed cells rose from 44,762 to 48,239, although hold buffers fell from 7,401 to 5,829 and the
 clock trees grew by only 219 buffers. The rest was not broken down.
+
+r29 ran ``make signoff`` without flags on a clean clone of the commit that holds the fixed clock
+check, the views and r28's record. It took 38 minutes, wrote a final DEF identical to r28's, and
+every sign-off figure but the simulator's run time equalled r28's. The report ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS culantro_rpl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks printed ``XCHECK PASS`` four times, ``SCAN PASS 40 chains, 15143 flops``,
+``check_floorplan: all passed`` and ``PASS clocks: 0 failed``, and the target exited 0.
+
+The drc check runs the deck on 64 of the die's 320 windows of 10 um. Four more draws on r28's layout
+(``--only drc --seed 2`` to ``5``) passed too. Together with r28's own draw they are 320 window
+draws, not every window, since the draws may repeat.

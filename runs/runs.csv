@@ -32,3 +32,4 @@ r26e,"as r26a",309.744x88.290,global route,18.8,0.0,,208,,,,,"slack at placement
 r26,"RTL of fdbf009 (32,783 cells)",309.744x88.290,signoff,7.8,0.0,6.6,0,0,45947,50.3,250,"denser grid, streets 2 and 3 at 26 um, no band cut, SRAM lead aim 55 ps: routed clean in 35 s; sign-off fails only on the stale ir pending row (2.69% VDD, 2.19% VSS) and on record; SRAM leads 59.6 ps or more","M5 offset 3.672 um for the street edges; nets without loads removed"
 r27,"as r26",309.744x88.290,final+gds,10.4,0.0,7.1,0,0,48247,51.3,310,"M5 offset: drop estimate 13.2 and 12.5 mV against 20.8 and 16.7 with r26's cell powers; ECO -34.8 to +11.2 ps in three rounds","clean-clone make signoff (r28)"
 r28,"as r26, synthesized again",309.744x88.290,signoff,19.1,0.0,5.3,0,0,48239,51.3,2970,"make signoff on a clean clone with --record: SIGNOFF PASS; IR 1.67%; own checks pass but the clock check, which counted three unloaded driver pins","clock check leaves unloaded pins out; rerun passes, SRAM lead 49.3 ps"
+r29,"as r28",309.744x88.290,signoff,19.1,0.0,5.3,0,0,48239,51.3,2280,"make signoff on a clean clone of the documented commit, no flags: SIGNOFF PASS with record 19 of 19; X-check, scan, floorplan and clock checks pass; views written; exit 0; final DEF identical to r28's","none; base revision signed off"

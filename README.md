@@ -13,14 +13,13 @@ in-order flits to the transaction layer. It is one flat block in ASAP7 at
 The picture is the routed base revision of run r28, drawn by
 `make route-picture` (`flow/picture.tcl`) and reduced to 800 pixels.
 
-**Base revision signed off.** `make signoff` on a clean checkout (run r28)
-rebuilt the block from the RTL to GDS and the whole sign-off run
-(`signoff run signoff/culantro_rpl.toml`) ended in SIGNOFF PASS, with its
-figures recorded in `runs/signoff.csv`. The project's own checks (reset
-X-check, scan shift, floorplan, clocks) pass on the same layout. The clock
-check failed in that run on three unloaded full-adder outputs, was corrected
-and passed when run again on the run's outputs, as `runs/` records. The final
-revision (selective replay) is not started.
+**Base revision signed off.** `make signoff` on a clean checkout (run r29)
+rebuilt the block from the RTL to GDS, the whole sign-off run
+(`signoff run signoff/culantro_rpl.toml`) ended in SIGNOFF PASS with its
+figures within the record of `runs/signoff.csv` (written by run r28, whose
+layout r29 reproduces), the project's own checks (reset X-check, scan shift,
+floorplan, clocks) passed, the hand-off views were written, and the target
+exited 0. The final revision (selective replay) is not started.
 
 The RTL of the base revision is frozen at commit `fdbf009`, with a core of
 309.744 by 88.290 um in a die of 311.904 by 92.070 um (44.02% utilization
@@ -29,8 +28,9 @@ is its flat timing.
 
 ## Targets and results
 
-Figures are from the sign-off run of r28 unless the row says otherwise. The
-r28 netlist is proved equal to the RTL by sign-off's rtl and equiv checks.
+Figures are from the sign-off run of r28 unless the row says otherwise; r29
+gave the same within the record's 2%. The netlist is proved equal to the RTL
+by sign-off's rtl and equiv checks.
 
 | target | limit | measured | source |
 |---|---|---|---|
