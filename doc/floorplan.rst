@@ -196,13 +196,13 @@ and M6 on SRAM at 10.8 um                   9.3             8.5
 On the first grid it is SRAM 4 here, since the pairs moved (see Macros), that stands between two
 M7 straps. The last step takes M6 tracks over the SRAMs for 1.5 to 4 mV and is not used.
 
-Sign-off on the third grid (run r26) read 2.69% on VDD and 2.19% on VSS, worst at the foot of
-street 2, where the cell rails end at SRAM 2's halo 5.1 um from the next M5 strap. With the cell
-powers of that sign-off run (``INSTANCE_POWER``, its table of instances) on the r26 routed block,
-the estimate read 20.8 and 16.7 mV for that grid, and 13.2 and 12.5 mV with the M5 straps offset
-by 3.672 um instead of 2.7 um, which puts one within 2.7 um of every street edge at the same strap
-count. That grid is the one adopted, and sign-off reads 1.55% on VDD and 1.67% on VSS on it (run
-r28).
+Sign-off on the third grid (run r26) read 2.69% on VDD and 2.19% on VSS, worst at the foot of street
+2, where the cell rails end at SRAM 2's halo 4.6 um from the next M5 strap. With the cell powers of
+that sign-off run (``INSTANCE_POWER``, its table of instances) on the r26 routed block, the estimate
+read 20.8 and 16.7 mV for that grid, and 13.2 and 12.5 mV with the M5 straps offset by 3.672 um
+instead of 2.7 um, which puts one within 1.7 um of the end of every rail at the same strap count
+(the rails end 1.5 um from a pin edge). That grid is the one adopted, and sign-off reads 1.55% on
+VDD and 1.67% on VSS on it (run r28).
 
 Signal routing uses M2 to M7 (M1 only for pin access),
 clock routing M4 to M7. Tap cells (TAPCELL_ASAP7_75t_R) are placed by ``tapcell`` at a distance of 25 um

@@ -19,7 +19,7 @@ and M5 to 5.4 um. Sign-off on r26 then read::
             fail pending/*: nothing fails under the pending row culantro_rpl:ir: remove the row
 
 with 2.69% on VDD and 2.19% on VSS. The worst VDD point was the foot of street 2 at x = 75 um,
-where the cell rails end at SRAM 2's halo 5.1 um from the next M5 strap. An M5 offset that puts a
+where the cell rails end at SRAM 2's halo 4.6 um from the next M5 strap. An M5 offset that puts a
 strap within 2.7 um of every street edge took the estimate with r26's sign-off cell powers from
 20.8 to 13.2 mV (VDD) and from 16.7 to 12.5 mV (VSS), at the same strap count, and is in r27.
 
