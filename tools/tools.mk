@@ -14,7 +14,7 @@ SYNTH_VT ?= L R SL
 # Top parameters as NAME=VALUE, empty for the RTL's defaults
 SYNTH_PARAMS ?=
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_REPORT := $(SYNTH_DIR)/report.txt
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth_report.py tools/tools.mk
@@ -59,7 +59,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@$(PYTHON) tools/synth_report.py $(SYNTH_DIR) > $(SYNTH_REPORT)
 
 # equivalence reference, from the RTL alone
-EQ_DIR := build/eq
+EQ_DIR := $(BUILD)/eq
 EQ_REFERENCE := $(EQ_DIR)/reference/ref.v
 
 $(EQ_DIR)/reference/inputs.sha256: FORCE
