@@ -12,20 +12,36 @@ export FLOW_HOME
 
 need = command -v $(1) > /dev/null || { echo "$(1) is not installed" >&2; exit 1; }
 
+# Revision: base (the frozen RTL) or final (the RTL patched by eco/final), each in its own build folder
+REVISION ?= base
+ifeq ($(REVISION),base)
+    BUILD := build
+    DESIGN := design.json
+    SIGNOFF_CONFIG := signoff/culantro_rpl.toml
+else ifeq ($(REVISION),final)
+    BUILD := build/final
+    DESIGN := eco/final/design.json
+    SIGNOFF_CONFIG := signoff/culantro_rpl_final.toml
+else
+    $(error REVISION must be base or final)
+endif
+export REVISION
+
 # design
-design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))["$(1)"]; \
+design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN)"))["$(1)"]; \
     print(" ".join(value) if isinstance(value, list) else value)')
 TOP := $(call design_field,top)
 RTL_FILES ?= $(call design_field,files)
 ifeq ($(strip $(TOP)),)
-    $(error design.json gives no top)
+    $(error $(DESIGN) gives no top)
 endif
 ifeq ($(strip $(RTL_FILES)),)
-    $(error design.json gives no RTL files)
+    $(error $(DESIGN) gives no RTL files)
 endif
 
 SDC_FUNC := constraints/culantro_rpl_func.sdc
-SIGNOFF_CONFIG := signoff/culantro_rpl.toml
+
+include eco/final/final.mk
 
 include tools/tools.mk
 include tests/checks.mk
@@ -36,7 +52,7 @@ include tests/clocks.mk
 LAYOUT_PLACE_TARGET ?= place-global
 LAYOUT_CHECK_TARGET ?= check-targets
 
-.PHONY: synth eq early bench model ci signoff
+.PHONY: synth eq early bench model ci ci-revision signoff signoff-revision
 
 synth: $(SYNTH_NETLIST)
 	@cat $(SYNTH_DIR)/excerpt.txt $(SYNTH_REPORT)
@@ -49,40 +65,56 @@ early: $(EARLY)
 	@$(call need,signoff)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY)
 
-bench:
-	$(MAKE) -f tb/bench.mk bench
+bench: $(RTL_FILES)
+	$(MAKE) -f tb/bench.mk bench DESIGN=$(DESIGN) BENCH_BUILD=$(BUILD)/tb
 
 model:
 	$(MAKE) -f model/model.mk model
 
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
+
+# CI: both revisions, base first, since the final floorplan takes the base's pins
 ci:
+	$(MAKE) ci-revision REVISION=base
+	$(MAKE) ci-revision REVISION=final
+
+ci-revision: $(RTL_FILES)
 	@$(call need,signoff)
 	@test -f flow/layout.mk || { echo "flow/layout.mk is missing" >&2; exit 1; }
 	@test -n "$(PLACED_NETLIST)" -a -n "$(PLACED_DEF)" \
 	    || { echo "flow/layout.mk must set PLACED_NETLIST and PLACED_DEF" >&2; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_$(SIGNOFF_NAME)
 	$(MAKE) synth
 	$(MAKE) $(LAYOUT_PLACE_TARGET)
 	$(MAKE) eq EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early EARLY=$(PLACED_DEF)
 	$(MAKE) $(LAYOUT_CHECK_TARGET)
 	$(MAKE) test-check-floorplan
-	$(MAKE) check-cases NETLIST=$(PLACED_NETLIST) CHAINS=build/layout/scan_chains.txt
+	$(MAKE) check-cases NETLIST=$(PLACED_NETLIST) CHAINS=$(LAYOUT_BUILD)/scan_chains.txt
+	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen test-check-frozen FROZEN_STAGE=3_global)
 
-# Whole sign-off from the committed files: every stage to GDS, the sign-off command, then the
-# project's own checks. Every part runs; the target fails if any of them failed.
-SIGNOFF_OUT := build/signoff/culantro_rpl
+# Whole sign-off from the committed files: both revisions, base first, every stage to GDS, the
+# sign-off command, then the project's own checks. Every part runs; the target fails if any of them
+# failed.
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
 signoff:
+	status=0; \
+	$(MAKE) signoff-revision REVISION=base || status=1; \
+	$(MAKE) signoff-revision REVISION=final || status=1; \
+	exit $$status
+
+signoff-revision: $(RTL_FILES)
 	@$(call need,signoff)
 	$(MAKE) final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) scan-check NETLIST=build/layout/final.v CHAINS=build/layout/scan_chains.txt || status=1; \
+	$(MAKE) scan-check NETLIST=$(LAYOUT_BUILD)/final.v CHAINS=$(LAYOUT_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clocks CLOCKS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen FROZEN_STAGE=final || status=1;) \
 	$(MAKE) -j 6 views || status=1; \
 	exit $$status

@@ -1,12 +1,16 @@
 # Layout stages, from the synthesized netlist to the routed block and its GDS
 
-LAYOUT_BUILD := build/layout
-NETLIST ?= build/synth/culantro_rpl.v
+LAYOUT_BUILD := $(BUILD)/layout
+NETLIST ?= $(BUILD)/synth/culantro_rpl.v
 FUNC_SDC ?= constraints/culantro_rpl_func.sdc
 SHIFT_SDC ?= constraints/culantro_rpl_shift.sdc
 LAYOUT_THREADS ?= 8
+# The final revision keeps the base's outline, macros and grid from the same scripts, and its pins
+# from the base's pin file.
+BASE_LAYOUT := build/layout
+FLOORPLAN_PINS := $(if $(filter final,$(REVISION)),$(BASE_LAYOUT)/culantro_rpl.pins)
 LAYOUT_ENV = LAYOUT_BUILD=$(abspath $(LAYOUT_BUILD)) NETLIST=$(abspath $(NETLIST)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
-    SHIFT_SDC=$(abspath $(SHIFT_SDC))
+    SHIFT_SDC=$(abspath $(SHIFT_SDC)) PIN_FILE=$(if $(FLOORPLAN_PINS),$(abspath $(FLOORPLAN_PINS)))
 LAYOUT_COMMON = flow/setup.tcl flow/lib.tcl tools/tools.mk
 
 # what CI places and checks
@@ -29,6 +33,7 @@ layout_stamp = $(call content_stamp,$(PNR) -version; sha256sum $(1))
 
 .PHONY: outline floorplan cut-demand place-global place cts global-route route fill eco final gds
 .PHONY: layout-picture route-picture check-floorplan test-check-floorplan check-targets ir-estimate views
+.PHONY: pin-file check-frozen test-check-frozen
 
 outline: $(NETLIST)
 	$(LAYOUT_ENV) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/outline.tcl | grep -E '^(cell|core)'
@@ -36,12 +41,24 @@ outline: $(NETLIST)
 # floorplan, scan flops
 floorplan: $(LAYOUT_BUILD)/2_floorplan.odb cut-demand
 
-$(LAYOUT_BUILD)/2_floorplan.sha256: $(NETLIST) FORCE
-	$(call layout_stamp,$(NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-	    flow/scan.tcl)
+$(LAYOUT_BUILD)/2_floorplan.sha256: $(NETLIST) $(FLOORPLAN_PINS) FORCE
+	$(call layout_stamp,$(NETLIST) $(FLOORPLAN_PINS) $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	    flow/pdn.tcl flow/scan.tcl)
 
 $(LAYOUT_BUILD)/2_floorplan.odb: $(LAYOUT_BUILD)/2_floorplan.sha256
 	$(call layout_stage,flow/floorplan.tcl,2_floorplan)
+
+# pin file: every signal pin's name, edge, layer and box, as the floorplan placed it
+pin-file: $(LAYOUT_BUILD)/culantro_rpl.pins
+
+$(LAYOUT_BUILD)/culantro_rpl.pins: $(LAYOUT_BUILD)/2_floorplan.odb flow/pin_file.tcl
+	PIN_DB=$(abspath $<) PIN_FILE_OUT=$(abspath $@) $(PNR) -threads 1 -exit flow/pin_file.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+ifeq ($(REVISION),final)
+$(BASE_LAYOUT)/culantro_rpl.pins: FORCE
+	$(MAKE) --no-print-directory REVISION=base pin-file
+endif
 
 cut-demand: $(LAYOUT_BUILD)/2_floorplan.odb flow/cut_demand.py
 	python3 flow/cut_demand.py --setup flow/setup.tcl $(LAYOUT_BUILD)/2_floorplan.def | tee $(LAYOUT_BUILD)/2_cut_demand.txt
@@ -149,8 +166,10 @@ $(LAYOUT_BUILD)/final.png: $(LAYOUT_BUILD)/final.odb flow/picture.tcl
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_BUILD)/route_picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/route_picture.log; exit 1; }
 
-# Floorplan and scan checks, read from the placed DEF
-CHECK_ENV = CHECK_NETLIST=$(abspath $(NETLIST)) CHECK_SETUP=$(abspath flow/setup.tcl)
+# Floorplan and scan checks, read from the placed DEF. The base netlist set the outline at 44%; the
+# final netlist's utilization in that outline is measured and reported.
+CHECK_ENV = CHECK_NETLIST=$(abspath $(NETLIST)) CHECK_SETUP=$(abspath flow/setup.tcl) \
+    CHECK_UTILIZATION=$(if $(filter final,$(REVISION)),measured,44)
 
 check-targets: check-floorplan
 	$(MAKE) --no-print-directory scan-check NETLIST=$(PLACED_NETLIST) CHAINS=$(LAYOUT_BUILD)/scan_chains.txt
@@ -169,6 +188,27 @@ test-check-floorplan: $(LAYOUT_BUILD)/3_place.odb flow/check_floorplan.tcl tests
 	fi
 	grep "FAIL macros" $(LAYOUT_BUILD)/macro_flipped.log
 
+# Frozen outline: the final layout's macros and supply shapes against the base's at one stage
+FROZEN_STAGE ?= final
+
+check-frozen: flow/check_frozen.py
+	@test -f $(BASE_LAYOUT)/$(FROZEN_STAGE).def || { echo "$(BASE_LAYOUT)/$(FROZEN_STAGE).def is missing" >&2; exit 1; }
+	@test -f $(LAYOUT_BUILD)/$(FROZEN_STAGE).def || { echo "$(LAYOUT_BUILD)/$(FROZEN_STAGE).def is missing" >&2; exit 1; }
+	python3 flow/check_frozen.py $(BASE_LAYOUT)/$(FROZEN_STAGE).def $(LAYOUT_BUILD)/$(FROZEN_STAGE).def
+
+# Each bad input, the final DEF with a strap or an SRAM moved, must fail the check
+test-check-frozen: flow/check_frozen.py tests/cases/frozen_strap_moved.sed tests/cases/frozen_macro_moved.sed
+	@mkdir -p $(LAYOUT_BUILD)/frozen_cases
+	@for case in strap_moved macro_moved; do \
+	  bad=$(LAYOUT_BUILD)/frozen_cases/$$case.def; \
+	  sed -f tests/cases/frozen_$$case.sed $(LAYOUT_BUILD)/$(FROZEN_STAGE).def > $$bad; \
+	  if cmp -s $(LAYOUT_BUILD)/$(FROZEN_STAGE).def $$bad; then echo "case $$case did not change the DEF" >&2; exit 1; fi; \
+	  if python3 flow/check_frozen.py $(BASE_LAYOUT)/$(FROZEN_STAGE).def $$bad > $$bad.log 2>&1; then \
+	    echo "check-frozen passed the bad input $$case" >&2; exit 1; \
+	  fi; \
+	  grep -m 1 "FROZEN FAIL: \(supply net\|macro\)" $$bad.log | sed "s/^/$$case: failed as expected: /"; \
+	done
+
 # static drop estimate on the tree database, for comparing power grids (PDN_FILE=another grid)
 ir-estimate: $(LAYOUT_BUILD)/4_cts.odb flow/ir_estimate.tcl
 	mkdir -p $(LAYOUT_BUILD)/ir_estimate
@@ -178,7 +218,7 @@ ir-estimate: $(LAYOUT_BUILD)/4_cts.odb flow/ir_estimate.tcl
 	@grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(LAYOUT_BUILD)/ir_estimate/estimate.log
 
 # hand-off views: Liberty models and resolved SDC by mode and corner, LEF abstract, netlist, SPEF, DEF, GDS
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD)/views
 VIEW_SETS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
 views: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/culantro_rpl_$(set).lib) $(LAYOUT_BUILD)/final.gds

@@ -1,7 +1,7 @@
 # Own checks: four-state reset check, scan shift check and their bad inputs.
 # Simulator commands are in tools/checks.mk.
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 SRAM_MODEL := tb/models/fakeram_256x128.sv
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))

@@ -1,9 +1,9 @@
 # Clock tree and cell mix check of the routed block, and its bad inputs
 
 OPENROAD ?= openroad
-CLOCKS_DIR ?= build/checks/clocks
-CLOCKS_DEF ?= build/layout/final.def
-CLOCKS_NETLIST ?= build/layout/final.v
+CLOCKS_DIR ?= $(BUILD)/checks/clocks
+CLOCKS_DEF ?= $(BUILD)/layout/final.def
+CLOCKS_NETLIST ?= $(BUILD)/layout/final.v
 CLOCKS_SPEF_DIR ?=
 CLOCKS_MODES ?= func shift
 CLOCKS_SDC_func ?= constraints/culantro_rpl_func.sdc
