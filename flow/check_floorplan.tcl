@@ -69,9 +69,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-verdict [expr {$cell_area > 0 && abs($utilization - 44.0) <= 1.5}] utilization \
-  [format "%.2f%% (%.1f um2 of cells, core %.1f um2, SRAMs %.1f um2), target 44 +-1.5" \
-    $utilization $cell_area $core_area $macro_area]
+# A netlist placed in an outline that another netlist set is measured, with no target of its own
+set detail [format "%.2f%% (%.1f um2 of cells, core %.1f um2, SRAMs %.1f um2)" \
+  $utilization $cell_area $core_area $macro_area]
+if {$::env(CHECK_UTILIZATION) eq "measured"} {
+  verdict [expr {$cell_area > 0 && $utilization < 100.0}] utilization "$detail, measured in the frozen outline"
+} else {
+  set target $::env(CHECK_UTILIZATION)
+  verdict [expr {$cell_area > 0 && abs($utilization - $target) <= 1.5}] utilization "$detail, target $target +-1.5"
+}
 
 # outline
 set ratio [expr {double([$core dx]) / [$core dy]}]

@@ -1,5 +1,37 @@
 # Port pins: four flit groups along the south edge, ring, reset and scan on the west edge
 
+# A revision built in a frozen outline takes every pin from the base revision's pin file
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set file [open $::env(PIN_FILE)]
+  set placed 0
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign $line name edge layer x_min y_min x_max y_max
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin file names $name, which the netlist does not have"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set box {}
+    foreach value [list $x_min $y_min $x_max $y_max] {
+      lappend box [expr {round($value * $units)}]
+    }
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  close $file
+  set ports [llength [[ord::get_db_block] getBTerms]]
+  if {$placed != $ports} {
+    error "$placed of $ports ports have a pin in $::env(PIN_FILE)"
+  }
+  return
+}
+
 proc track_near {layer axis coordinate} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   set step [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
