@@ -270,7 +270,9 @@ boundary of ``tl_tx``.
 ``tl_tx_ready`` never falls between the two beats of a flit that the TL sends
 by the stream rules. After a framing error at ``tl_tx`` (a beat 0 where beat 1
 is due), ready may stay low between the beats of the new flit until a replay
-that starts in that cycle ends. At a flit
+ends that became pending in the cycle of the abandoned beat 0 or of the new
+beat 0. A replay is pending from the second cycle after the ``phy_rx``
+transfer of the beat that carries its NAK. At a flit
 boundary it may also be low for a cycle or two while a whole flit waits in the
 ingress and may not start in the next cycle: when a NAK arrives, the timer
 expires, the link returns, the window is one slot from full, the PHY transmit
@@ -541,6 +543,169 @@ Requests that meet
      - the trigger is judged against the limit in use in the core that cycle
    * - two counter events in one cycle
      - each counter counts its own event; counters are independent
+
+Final revision: selective replay
+--------------------------------
+
+The final revision has the same ports, registers and timing as the base
+revision and behaves the same, except for what a received selective NAK does.
+In the base revision a selective NAK of K is a NAK of K-1. In the final
+revision it retires every flit older than K and sends flit K alone again, then
+new flits resume. This section gives the final revision's rules. Where it is
+silent, the rules above hold for both revisions.
+
+Remembered flit
+~~~~~~~~~~~~~~~
+
+The transmitter remembers the number M of the last flit that a selective NAK
+asked for, and whether a send of M has left since (flag L). L is set at the end
+of the cycle in which beat 0 of a payload flit numbered M transfers at
+``phy_tx``, whichever send carries it (the resend, or a full replay). A
+selective NAK processed in that same cycle still sees L low. M is forgotten
+when flit M retires, when a full replay starts for a NAK, a timer expiry or the
+return of the link, when ``phy_sb_link_down`` rises, and on a core reset. While
+M is remembered, every flit older than M has retired, so M is always A+1.
+
+A resend is requested by a selective NAK and waits in a request list of two
+entries. It is *pending* until the SRAM read of its beat 0 issues, and
+*issued* from then on. An issued resend always sends both beats, whatever
+arrives meanwhile, so a flit is never split.
+
+Selective NAK
+~~~~~~~~~~~~~
+
+A selective NAK of K in a good flit, with no full replay pending or running,
+and the link up with no retrain requested:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outcome
+   * - 1 <= dist(A, K) <= U, and K is not M
+     - flits A+1 to K-1 retire (A becomes K-1, and K-1 of 1 is 1023; nothing
+       retires when K = A+1), a resend of flit K is requested, M becomes K and
+       L is cleared
+   * - K = M and L low
+     - ignored: the partner sent it before it could see the resend. Nothing
+       retires and nothing is counted except in ``NAKS_RECEIVED``
+   * - K = M and L high
+     - a repeat: a replay trigger exactly as a NAK of A (a full replay from
+       A+1 = M, counted in the replay count and ``REPLAYS``, or a retrain at a
+       count of 4). M stays, and L is cleared, since that replay sends M first
+   * - dist(A, K) = U+1 (one past the newest flit)
+     - as in the base revision, a NAK of K-1: every stored flit retires, and a
+       full replay starts only if a flit is stored in the same cycle
+   * - K = 0, K = A, or any other K
+     - ignored, and counted in ``ACK_ERRORS``
+
+A selective NAK of K while a full replay is pending or running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outcome
+   * - K = M and L low
+     - ignored
+   * - K = M and L high
+     - a repeat: the replay restarts from A+1 as for a NAK of A, counted as a
+       trigger; M stays and L is cleared
+   * - 1 <= dist(A, K) <= U otherwise
+     - flits A+1 to K-1 retire and nothing is counted. If the replay has not
+       yet read beat 0 of flit K, it goes on and skips the retired flits at its
+       next flit boundary, as after an ACK. If it has, flit K is resent at the
+       next flit boundary and the replay then continues where it was. M
+       becomes K and L is cleared in both cases
+   * - other numbers
+     - as in the table above
+
+While ``phy_sb_retrain_req`` is high or ``phy_sb_link_up`` is low, a selective
+NAK in the window retires A+1 to K-1 and requests nothing, because the full
+replay at the link's return sends every stored flit. After
+``phy_sb_link_down`` has risen, a selective NAK requests nothing and the
+request list is empty.
+
+Resend
+~~~~~~
+
+A resend sends flit K once, with its original number and type and a fresh DLP,
+through the same SRAM port and read-ahead queue as a replay. It is not a
+replay: it is not counted in ``REPLAYS`` and leaves the replay count and the
+retrain count as they are. Any retirement, including one by the selective NAK
+itself, clears both counts as in the base revision. So a partner that keeps
+naming the same flit without progress still reaches a retrain request: every
+copy that arrives after the previous send of the flit has left is a counted
+trigger.
+
+While a resend is pending or being read, no new flit starts, no NOP starts, and
+``tl_tx_ready`` falls at the next flit boundary of ``tl_tx``, exactly as for a
+replay. The replay timer holds while a resend is pending or running and
+restarts when the resend's last beat enters the egress merge register, or on
+any retirement.
+
+The SRAM port serves, in this order: a committed beat-1 write, the beat-1 read
+of a flit whose beat 0 was read, a new read (a resend before a replay at a flit
+boundary), and the beat-0 write of a new flit only when no resend or replay is
+pending or being read. The slot of a flit that retires after its resend was
+issued is therefore never written before the resend's beat-1 read.
+
+From the ``phy_rx`` transfer of the beat that carries a selective NAK of K to
+the ``phy_tx`` transfer of beat 0 of flit K, with ``phy_tx_ready`` high, takes 5
+or 6 cycles and at most 8 at every phase of a new flit, a NOP and a replay
+(7 for a resend inserted into a full replay). ``nak_replay_cycles`` is the
+worst over NAKs and selective NAKs.
+
+Requests that meet in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - NAK while a resend is pending
+     - the full replay from the new A+1 supersedes it, the request list clears
+       and M is forgotten. An issued resend completes first, and the replay
+       starts at the next flit boundary
+   * - timer expiry while a resend is pending or running
+     - cannot happen, because the timer holds
+   * - selective NAK and timer expiry in one cycle
+     - if the selective NAK retires a flit, the retirement wins as with an
+       ACK: the timer restarts, no replay starts, and the resend is requested.
+       If it retires nothing (K = A+1), the expiry's full replay starts and
+       sends K first, no resend is requested and M stays forgotten; the expiry
+       is counted once in ``TIMER_EXPIRIES`` and ``REPLAYS``
+   * - ACK or NAK that retires K while its resend is pending
+     - the request is dropped and M is forgotten
+   * - ACK or NAK that retires K after its resend was issued
+     - the resend completes and M is forgotten
+   * - selective NAK of K2 newer than a pending K1
+     - K1 retires, so its request is dropped, and K2 is requested
+   * - selective NAK of K2 newer than an issued K1
+     - K1's resend completes and K2 follows at the next flit boundary from the
+       list's second entry
+   * - selective NAK of K3 newer than an issued K1 and a pending K2
+     - K2 retires and is dropped, and K3 takes the second entry
+   * - the same selective NAK in several successive flits
+     - copies before the resend's beat 0 has left are ignored, the first copy
+       after it is a repeat and starts one full replay, and copies before that
+       replay's flit M has left are ignored again
+   * - selective NAK of K = A+128 with the window full
+     - flits A+1 to A+127 retire and K is resent
+   * - link return with a resend pending
+     - the request list clears and M is forgotten; one full replay follows as
+       in the base revision
+   * - link-down with a resend issued
+     - its beats follow the base rule for replayed beats: a flit already in the
+       egress completes, beats of a flit not yet started are dropped
+   * - core reset during a resend
+     - everything clears as in the base revision
+
+The partner is assumed to send each NAK and selective NAK once, in one flit, as
+our own receiver does. A partner that repeats its NAK state is tolerated as
+the table shows, at the cost of one full replay for each copy that arrives
+after the previous send has left.
 
 Resets
 ------
