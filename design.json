@@ -57,10 +57,10 @@
       "+test=latency +seed=3",
       "+test=wrap +seed=4",
       "+test=timer +seed=5",
-      "+test=limits +seed=6",
+      "+test=rx_backpressure-limits +seed=9",
       "+test=reset_core +seed=7",
       "+test=reset_ring +seed=8",
-      "+test=rx_backpressure +seed=9",
+      "+test=phy_backpressure +seed=1",
       "+test=errors +seed=10",
       "+test=phy_backpressure +seed=11",
       "+test=ring +seed=12"
