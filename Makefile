@@ -41,12 +41,11 @@ endif
 
 SDC_FUNC := constraints/culantro_rpl_func.sdc
 
-include eco/final/final.mk
-
 include tools/tools.mk
 include tests/checks.mk
 include tests/clocks.mk
 -include flow/layout.mk
+include eco/final/final.mk
 
 # targets that flow/layout.mk provides
 LAYOUT_PLACE_TARGET ?= place-global

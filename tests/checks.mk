@@ -87,11 +87,13 @@ endef
 check-cases: xcheck-case-valid-without-reset scan-check-case-cut scan-check-case-swap
 
 XCHECK_CASE := $(CASES_DIR)/xcheck_valid_without_reset
+# folder that holds rtl/: the project root, or build/final for the final revision's copy
+RTL_ROOT := $(patsubst %rtl/,%,$(dir $(firstword $(RTL_FILES))))
 
 xcheck-case-valid-without-reset:
 	@rm -rf $(XCHECK_CASE) && mkdir -p $(XCHECK_CASE)
 	@cp --parents $(RTL_FILES) $(XCHECK_CASE)
-	@patch -d $(XCHECK_CASE) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- \
+	@patch -d $(XCHECK_CASE)/$(RTL_ROOT) -p1 --batch --forward --no-backup-if-mismatch --reject-file=- \
 	    < tests/cases/xcheck_valid_without_reset.patch > $(XCHECK_CASE)/patch.log 2>&1 \
 	    || { cat $(XCHECK_CASE)/patch.log; echo "the mutant patch no longer applies to the RTL" >&2; exit 1; }
 	@$(call expect_failure,xcheck-rtl XCHECK_DIR=$(XCHECK_CASE) XCHECK_RTL="$(addprefix $(XCHECK_CASE)/,$(RTL_FILES))",$(XCHECK_CASE),$(XCHECK_CASE)/rtl_*.log,phy_tx_valid is x in cycle)

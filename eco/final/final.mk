@@ -32,6 +32,7 @@ $(FINAL_STAMP): $(FINAL_PATCHES) $(shell find rtl tb -type f) eco/final/final.mk
 	rm -rf $(FINAL_DIR)/patched
 	touch $@
 
+# Every stage that reads the sources waits for them
 ifeq ($(REVISION),final)
-$(RTL_FILES): $(FINAL_STAMP)
+$(RTL_FILES) $(SYNTH_DIR)/inputs.sha256 $(EQ_DIR)/reference/inputs.sha256: $(FINAL_STAMP)
 endif
