@@ -33,7 +33,8 @@ layout_stamp = $(call content_stamp,$(PNR) -version; sha256sum $(1))
 
 .PHONY: outline floorplan cut-demand place-global place cts global-route route fill eco final gds
 .PHONY: layout-picture route-picture check-floorplan test-check-floorplan check-targets ir-estimate views
-.PHONY: pin-file check-frozen test-check-frozen
+.PHONY: pin-file check-frozen test-check-frozen cell-breakdown test-cell-breakdown
+.PHONY: check-pins test-check-pins check-models test-check-models
 
 outline: $(NETLIST)
 	$(LAYOUT_ENV) $(PNR) -threads $(LAYOUT_THREADS) -exit flow/outline.tcl | grep -E '^(cell|core)'
@@ -209,6 +210,26 @@ test-check-frozen: flow/check_frozen.py tests/cases/frozen_strap_moved.sed tests
 	  grep -m 1 "FROZEN FAIL: \(supply net\|macro\)" $$bad.log | sed "s/^/$$case: failed as expected: /"; \
 	done
 
+# placed cells by kind, and what the hold buffers feed
+cell-breakdown: $(LAYOUT_BUILD)/final_cells.txt
+
+$(LAYOUT_BUILD)/final_cells.txt: $(LAYOUT_BUILD)/final.odb flow/cell_breakdown.tcl
+	CELLS_DB=$(abspath $(LAYOUT_BUILD)/final.def) CELLS_OUT=$(abspath $@) \
+	  $(OPENROAD) -exit -no_init flow/cell_breakdown.tcl > $(LAYOUT_BUILD)/cell_breakdown.log 2>&1 \
+	  || { tail -25 $(LAYOUT_BUILD)/cell_breakdown.log; exit 1; }
+	@cat $@
+
+# The bad input renames one buffer to a name that no kind takes; the breakdown must fail on it
+test-cell-breakdown: $(LAYOUT_BUILD)/final.odb flow/cell_breakdown.tcl tests/cases/cells_unknown_name.sed
+	@mkdir -p $(LAYOUT_BUILD)/cells_case
+	sed -f tests/cases/cells_unknown_name.sed $(LAYOUT_BUILD)/final.def > $(LAYOUT_BUILD)/cells_case/final.def
+	@cmp -s $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/cells_case/final.def && { echo "the case did not change the DEF" >&2; exit 1; } || true
+	@if CELLS_DB=$(abspath $(LAYOUT_BUILD)/cells_case/final.def) CELLS_OUT=$(abspath $(LAYOUT_BUILD)/cells_case/cells.txt) \
+	    $(OPENROAD) -exit -no_init flow/cell_breakdown.tcl > $(LAYOUT_BUILD)/cells_case/check.log 2>&1; then \
+	  echo "the breakdown passed a renamed cell" >&2; exit 1; \
+	fi
+	@grep -m 1 "in no kind" $(LAYOUT_BUILD)/cells_case/check.log | sed 's/^/failed as expected: /'
+
 # static drop estimate on the tree database, for comparing power grids (PDN_FILE=another grid)
 ir-estimate: $(LAYOUT_BUILD)/4_cts.odb flow/ir_estimate.tcl
 	mkdir -p $(LAYOUT_BUILD)/ir_estimate
@@ -217,16 +238,76 @@ ir-estimate: $(LAYOUT_BUILD)/4_cts.odb flow/ir_estimate.tcl
 	  || { tail -20 $(LAYOUT_BUILD)/ir_estimate/estimate.log; exit 1; }
 	@grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(LAYOUT_BUILD)/ir_estimate/estimate.log
 
+# Pins: this revision's LEF abstract against its pin file, and the final revision's pin file against the base's
+check-pins: $(LAYOUT_BUILD)/culantro_rpl.pins flow/check_pins.py
+	@test -f $(VIEWS_DIR)/culantro_rpl.lef || { echo "$(VIEWS_DIR)/culantro_rpl.lef is missing" >&2; exit 1; }
+	python3 flow/check_pins.py lef $(VIEWS_DIR)/culantro_rpl.lef $(LAYOUT_BUILD)/culantro_rpl.pins
+ifeq ($(REVISION),final)
+	python3 flow/check_pins.py pins $(BASE_LAYOUT)/culantro_rpl.pins $(LAYOUT_BUILD)/culantro_rpl.pins
+endif
+
+# Each bad input, a pin moved in the pin file or a pin on another layer or left out of the LEF, must fail
+PIN_CASES_DIR := $(LAYOUT_BUILD)/pin_cases
+
+test-check-pins: $(LAYOUT_BUILD)/culantro_rpl.pins flow/check_pins.py tests/cases/pins_moved.sed \
+    tests/cases/lef_pin_layer.sed tests/cases/lef_pin_removed.sed
+	@test -f $(VIEWS_DIR)/culantro_rpl.lef || { echo "$(VIEWS_DIR)/culantro_rpl.lef is missing" >&2; exit 1; }
+	@mkdir -p $(PIN_CASES_DIR)
+	@for case in pins_moved lef_pin_layer lef_pin_removed; do \
+	  if [ $${case%%_*} = pins ]; then source=$(LAYOUT_BUILD)/culantro_rpl.pins; else source=$(VIEWS_DIR)/culantro_rpl.lef; fi; \
+	  bad=$(PIN_CASES_DIR)/$$case.$${source##*.}; \
+	  sed -f tests/cases/$$case.sed $$source > $$bad; \
+	  if cmp -s $$source $$bad; then echo "case $$case did not change $$source" >&2; exit 1; fi; \
+	  if [ $${case%%_*} = pins ]; then set -- pins $(LAYOUT_BUILD)/culantro_rpl.pins $$bad; \
+	  else set -- lef $$bad $(LAYOUT_BUILD)/culantro_rpl.pins; fi; \
+	  if python3 flow/check_pins.py "$$@" > $$bad.log 2>&1; then echo "check-pins passed the bad input $$case" >&2; exit 1; fi; \
+	  grep -m 1 "PINS FAIL" $$bad.log | sed "s/^/$$case: failed as expected: /"; \
+	done
+
+# Timing models against the block's own timing on sign-off's extraction, one session a mode and corner
+MODELS_DIR ?= $(BUILD)/checks/models
+MODELS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+MODELS_SETS ?= $(VIEW_SETS)
+# two sessions side by side, two threads each
+MODELS_JOBS ?= 2
+MODELS_THREADS ?= 2
+
+# $(1) output folder, $(2) folder of the models, $(3) mode and corner sets
+models_run = MODELS_DIR=$(abspath $(1)) MODELS_LIB_DIR=$(abspath $(2)) MODELS_SETS="$(3)" \
+    MODELS_NETLIST=$(abspath $(VIEWS_DIR)/culantro_rpl.v) MODELS_SPEF_DIR=$(abspath $(MODELS_SPEF_DIR)) \
+    MODELS_SDC_func=$(abspath $(FUNC_SDC)) MODELS_SDC_shift=$(abspath $(SHIFT_SDC)) \
+    MODELS_JOBS=$(MODELS_JOBS) MODELS_THREADS=$(MODELS_THREADS) $(OPENROAD) -no_init -threads 1 -exit flow/check_models.tcl
+models_tables = grep -v -E '^(OpenROAD|Features|This program|Components|\[INFO|\[WARNING)'
+
+check-models: flow/check_models.tcl
+	@mkdir -p $(MODELS_DIR)
+	@status=0; $(call models_run,$(MODELS_DIR),$(VIEWS_DIR),$(MODELS_SETS)) > $(MODELS_DIR)/check.log 2>&1 || status=$$?; \
+	    $(models_tables) $(MODELS_DIR)/check.log; \
+	    echo "check-models: exit $$status, log $(MODELS_DIR)/check.log"; \
+	    exit $$status
+
+# The bad input is the SS functional model with the late clock-to-output arc of phy_tx_data[0] at 0.9
+test-check-models: flow/check_models.tcl tests/cases/model_arc_scaled.py
+	@mkdir -p $(MODELS_DIR)/cases/models
+	python3 tests/cases/model_arc_scaled.py $(VIEWS_DIR)/culantro_rpl_func_SS.lib $(MODELS_DIR)/cases/models/culantro_rpl_func_SS.lib
+	@if $(call models_run,$(MODELS_DIR)/cases,$(MODELS_DIR)/cases/models,func_SS) > $(MODELS_DIR)/cases/check.log 2>&1; then \
+	  echo "check-models passed a model with a scaled arc" >&2; exit 1; \
+	fi
+	@grep -E '^phy_tx_data\[0\] +max .*FAIL' $(MODELS_DIR)/cases/check.log | sed 's/^/arc_scaled: failed as expected: /' | grep . \
+	  || { echo "check-models failed, but not on the scaled arc" >&2; exit 1; }
+
 # hand-off views: Liberty models and resolved SDC by mode and corner, LEF abstract, netlist, SPEF, DEF, GDS
 VIEWS_DIR := $(BUILD)/views
 VIEW_SETS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
-views: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/culantro_rpl_$(set).lib) $(LAYOUT_BUILD)/final.gds
+views: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/culantro_rpl_$(set).lib) $(LAYOUT_BUILD)/final.gds \
+    $(LAYOUT_BUILD)/culantro_rpl.pins
 	test -s $(VIEWS_DIR)/culantro_rpl.lef
 	cp $(LAYOUT_BUILD)/final.v $(VIEWS_DIR)/culantro_rpl.v
 	cp $(LAYOUT_BUILD)/final.spef $(VIEWS_DIR)/culantro_rpl.spef
 	cp $(LAYOUT_BUILD)/final.def $(VIEWS_DIR)/culantro_rpl.def
 	cp $(LAYOUT_BUILD)/final.gds $(VIEWS_DIR)/culantro_rpl.gds
+	cp $(LAYOUT_BUILD)/culantro_rpl.pins $(VIEWS_DIR)/culantro_rpl.pins
 	@ls $(VIEWS_DIR) | grep -v -e '\.log$$' -e '_model\.sdc$$'
 
 $(VIEWS_DIR)/culantro_rpl_%.lib: $(LAYOUT_BUILD)/final.odb flow/views.tcl

@@ -1,0 +1,454 @@
+# Liberty timing models of the block against its own timing at a few ports of each interface
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+source [file dirname [info script]]/lib.tcl
+set out_dir $::env(MODELS_DIR)
+set failures 0
+
+# Bounds (ps) on the model's error. An optimistic model hides a failure at the top, so it may be off by no more
+# than the 5 ps that hold repair keeps above zero. A pessimistic one only costs margin, up to the 28 ps of setup
+# uncertainty.
+set optimistic_bound [expr {[info exists ::env(MODELS_OPTIMISTIC)] ? $::env(MODELS_OPTIMISTIC) : 5.0}]
+set pessimistic_bound [expr {[info exists ::env(MODELS_PESSIMISTIC)] ? $::env(MODELS_PESSIMISTIC) : 28.0}]
+
+set ports {
+  tl_tx_valid tl_tx_data[0] tl_tx_data[1023] tl_tx_type[1] tl_tx_ready
+  phy_tx_ready phy_tx_valid phy_tx_data[0] phy_tx_data[1023] phy_tx_last
+  phy_sb_link_up phy_sb_retrain_req phy_sb_link_down
+  phy_rx_valid phy_rx_data[0] phy_rx_data[1023] phy_rx_good phy_rx_ready
+  tl_rx_ready tl_rx_valid tl_rx_data[0] tl_rx_data[1023] tl_rx_type[1]
+  ring_in_valid ring_in_data[0] ring_in_data[15] ring_out_valid ring_out_data[0] ring_out_data[15]
+  rst_n ring_rst_n
+}
+set scan_ports {scan_in[0] scan_in[37] scan_in[38] scan_in[39] scan_out[0] scan_out[37] scan_out[38] scan_out[39]}
+
+proc need_file {path what} {
+  global failures
+  if {$path eq "" || ![file isfile $path]} {
+    puts "FAIL inputs: $what '$path' is missing"
+    incr failures
+    return 0
+  }
+  return 1
+}
+
+if {![info exists ::env(MODELS_SET)]} {
+  # One session per mode and corner, MODELS_JOBS side by side
+  file mkdir $out_dir
+  set sets $::env(MODELS_SETS)
+  set inputs_ok [need_file $::env(MODELS_NETLIST) "routed netlist"]
+  foreach set $sets {
+    lassign [split $set _] mode corner
+    set inputs_ok [expr {[need_file $::env(MODELS_LIB_DIR)/culantro_rpl_$set.lib "model $set"] && $inputs_ok}]
+    set inputs_ok [expr {[need_file $::env(MODELS_SPEF_DIR)/$corner.spef "parasitics of corner $corner"] && $inputs_ok}]
+    set inputs_ok [expr {[need_file $::env(MODELS_SDC_$mode) "SDC of mode $mode"] && $inputs_ok}]
+  }
+  if {!$inputs_ok} {
+    puts "FAIL models: inputs missing"
+    exit 1
+  }
+
+  set waiting $sets
+  while {[llength $waiting]} {
+    set batch [lrange $waiting 0 [expr {$::env(MODELS_JOBS) - 1}]]
+    set waiting [lrange $waiting [llength $batch] end]
+    set sessions {}
+    foreach set $batch {
+      set ::env(MODELS_SET) $set
+      file delete $out_dir/$set.txt
+      lappend sessions $set [open "|[info nameofexecutable] -no_init -threads $::env(MODELS_THREADS) -exit [info script] >& $out_dir/$set.log" w]
+    }
+    unset ::env(MODELS_SET)
+    foreach {set pipe} $sessions {
+      catch {close $pipe}
+    }
+  }
+
+  foreach set $sets {
+    if {![file isfile $out_dir/$set.txt]} {
+      puts "FAIL $set: session wrote no table, see $out_dir/$set.log"
+      incr failures
+      continue
+    }
+    set file [open $out_dir/$set.txt]
+    set text [string trim [read $file]]
+    close $file
+    puts $text
+    puts ""
+    set ended 0
+    foreach line [split $text \n] {
+      if {[regexp {^(PASS|FAIL) } $line -> word]} {
+        set ended 1
+        if {$word eq "FAIL"} {
+          incr failures
+        }
+      }
+    }
+    if {!$ended} {
+      puts "FAIL $set: session stopped early, see $out_dir/$set.log"
+      incr failures
+    }
+  }
+  puts "[expr {$failures ? "FAIL" : "PASS"}] models: [llength $sets] mode and corner sets, $failures failed"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# Model tables
+
+proc group_end {text open} {
+  set depth 0
+  set length [string length $text]
+  for {set at $open} {$at < $length} {incr at} {
+    set char [string index $text $at]
+    if {$char eq "\{"} {
+      incr depth
+    } elseif {$char eq "\}"} {
+      incr depth -1
+      if {$depth == 0} {
+        return $at
+      }
+    }
+  }
+  error "unbalanced group"
+}
+
+proc read_templates {text} {
+  set head [string range $text 0 [string first "cell (" $text]]
+  set templates {}
+  foreach {all name body} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{([^\}]*)\}} $head] {
+    set entry {}
+    foreach key {variable_1 variable_2} {
+      if {[regexp "$key\\s*:\\s*(\\w+)" $body -> value]} {
+        dict set entry $key $value
+      }
+    }
+    foreach key {index_1 index_2} {
+      if {[regexp "$key\\s*\\(\\s*\"(\[^\"\]*)\"" $body -> value]} {
+        dict set entry $key [split [string map {" " ""} $value] ,]
+      }
+    }
+    dict set templates $name $entry
+  }
+  return $templates
+}
+
+# {related_pin timing_type early tables}, tables {name table}, table {variable_1 index_1 variable_2 index_2 rows}
+proc pin_arcs {text templates pin} {
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set open [string first "\{" $text $start]
+  set body [string range $text $open [group_end [string range $text 0 [expr {$open + 200000}]] $open]]
+  set arcs {}
+  set at 0
+  while {[set found [string first "timing()" $body $at]] >= 0} {
+    set open [string first "\{" $body $found]
+    set close [group_end $body $open]
+    set timing [string range $body $open $close]
+    set at $close
+    regexp {related_pin\s*:\s*"([^"]*)"} $timing -> related
+    regexp {timing_type\s*:\s*(\w+)} $timing -> type
+    set early [regexp {sdf_cond\s*:} $timing]
+    set tables {}
+    foreach {all name template table} [regexp -all -inline {(\w+)\((\w+)\)\s*\{([^\{\}]*)\}} $timing] {
+      set entry [dict get $templates $template]
+      foreach key {index_1 index_2} {
+        if {[regexp "$key\\s*\\(\\s*\"(\[^\"\]*)\"" $table -> value]} {
+          dict set entry $key [split [string map {" " ""} $value] ,]
+        }
+      }
+      regexp {values\s*\((.*)\)\s*;} $table -> values
+      dict set entry rows [lmap row [regexp -all -inline {"[^"]*"} $values] {split [string map {"\"" "" " " ""} $row] ,}]
+      dict set tables $name $entry
+    }
+    lappend arcs [list $related $type $early $tables]
+  }
+  return $arcs
+}
+
+proc pin_capacitance {text pin} {
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start >= 0 && [regexp -start $start {capacitance\s*:\s*([-\d.eE]+)} $text -> value]} {
+    return $value
+  }
+  return 0.0
+}
+
+# Linear between the two nearest index points, and beyond the ends along the end segment, as Liberty does
+proc segment {index value} {
+  set last [expr {[llength $index] - 1}]
+  if {$last == 0} {
+    return [list 0 0 0.0]
+  }
+  set low 0
+  while {$low < $last - 1 && $value > [lindex $index $low+1]} {
+    incr low
+  }
+  set x0 [lindex $index $low]
+  set x1 [lindex $index $low+1]
+  return [list $low [expr {$low + 1}] [expr {($value - $x0) / ($x1 - $x0)}]]
+}
+
+proc table_at {table point} {
+  set rows [dict get $table rows]
+  set first [dict get $point [dict get $table variable_1]]
+  lassign [segment [dict get $table index_1] $first] row0 row1 row_part
+  if {![dict exists $table variable_2]} {
+    set values [concat {*}$rows]
+    set v0 [lindex $values $row0]
+    return [expr {$v0 + $row_part * ([lindex $values $row1] - $v0)}]
+  }
+  if {[llength $rows] != [llength [dict get $table index_1]] ||
+      [llength [lindex $rows 0]] != [llength [dict get $table index_2]]} {
+    error "table of [llength $rows] rows by [llength [lindex $rows 0]] does not fit its index"
+  }
+  set second [dict get $point [dict get $table variable_2]]
+  lassign [segment [dict get $table index_2] $second] col0 col1 col_part
+  set values {}
+  foreach row [list $row0 $row1] {
+    set v0 [lindex $rows $row $col0]
+    lappend values [expr {$v0 + $col_part * ([lindex $rows $row $col1] - $v0)}]
+  }
+  return [expr {[lindex $values 0] + $row_part * ([lindex $values 1] - [lindex $values 0])}]
+}
+
+# The model's figure of one kind at one edge, or "" when the model has no such arc
+proc model_figure {arcs clock_pin kind edge point} {
+  set type [dict get {setup setup_rising hold hold_rising max rising_edge min rising_edge} $kind]
+  set table [expr {$kind in {setup hold} ? "${edge}_constraint" : "cell_$edge"}]
+  set early [expr {$kind eq "min"}]
+  set values {}
+  foreach arc $arcs {
+    lassign $arc related arc_type arc_early tables
+    if {$related ne $clock_pin || $arc_type ne $type || ($kind in {max min} && $arc_early != $early)} {
+      continue
+    }
+    if {[dict exists $tables $table]} {
+      lappend values [table_at [dict get $tables $table] $point]
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {$kind eq "min" ? min([join $values ,]) : max([join $values ,])}]
+}
+
+# The block's own figures, read from the timing report
+
+# {figure clock cause endpoint}; figure "" when no path is timed
+proc block_figure {port kind edge} {
+  set options [dict get {setup {-path_delay max} hold {-path_delay min} max {-path_delay max} min {-path_delay min}} $kind]
+  set side [expr {$kind in {setup hold} ? "-${edge}_from" : "-${edge}_to"}]
+  with_output_to_variable text [list report_checks $side [get_ports $port] {*}$options \
+    -format full_clock_expanded -digits 3 -group_path_count 1]
+  set worst ""
+  set excepted 0
+  foreach report [lrange [split [string map [list "Startpoint: " "\x01"] $text] "\x01"] 1 end] {
+    set figure [report_figure $report $port $kind]
+    if {[lindex $figure 3] eq "exception"} {
+      set excepted 1
+    }
+    if {$worst eq "" || [lindex $figure 0] < [lindex $worst 0]} {
+      set worst $figure
+    }
+  }
+  if {$worst eq ""} {
+    return [list "" "" "" ""]
+  }
+  # The worst path of another group may be a bounded crossing, which the model leaves out
+  if {$excepted && [lindex $worst 3] eq ""} {
+    lset worst 3 exception
+  }
+  return [lrange $worst 1 end]
+}
+
+# {slack figure clock cause endpoint} of one path report
+proc report_figure {report port kind} {
+  regexp {^(\S+)} $report -> start
+  regexp {Endpoint: (\S+)} $report -> end
+  set clock ""
+  if {$kind in {setup hold}} {
+    regexp {Endpoint: \S+\s*\([^)]*clocked by (\S+)\)} $report -> clock
+  } else {
+    regexp {^\S+\s*\([^)]*clocked by (\S+)\)} $report -> clock
+  }
+  set cause ""
+  if {[regexp {\m(max_delay|min_delay)\M} $report]} {
+    set cause exception
+  } elseif {[regexp {\(fakeram_256x128\)} $report]} {
+    set cause sram
+  }
+  set clock_port ""
+  if {$clock ne ""} {
+    set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  }
+  set arrival_done 0
+  set launch ""
+  set capture ""
+  set at_port ""
+  set slack ""
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+) \((in|out)\)\s*$} $line -> delay time name direction]} {
+      if {$name eq $port} {
+        set at_port $time
+      } elseif {$name eq $clock_port} {
+        if {$arrival_done} {
+          set capture $time
+        } elseif {$launch eq ""} {
+          set launch $time
+        }
+      }
+    } elseif {[regexp {data arrival time} $line]} {
+      set arrival_done 1
+    } elseif {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> value]} {
+      set slack $value
+    }
+  }
+  set figure ""
+  if {$cause ne "exception" && $slack ne "" && $at_port ne ""} {
+    switch $kind {
+      setup {
+        if {$capture ne ""} {
+          set figure [expr {$capture - ($at_port + $slack)}]
+        }
+      }
+      hold {
+        if {$capture ne ""} {
+          set figure [expr {($at_port - $slack) - $capture}]
+        }
+      }
+      default {
+        if {$launch ne ""} {
+          set figure [expr {$at_port - $launch}]
+        }
+      }
+    }
+  }
+  if {$slack eq ""} {
+    set slack 1e30
+  }
+  return [list $slack $figure $clock $cause $end]
+}
+
+proc port_slew {port side edge} {
+  get_property [get_ports $port] slew_${side}_$edge
+}
+
+# One mode at one corner
+set set $::env(MODELS_SET)
+lassign [split $set _] mode corner
+set out_file $out_dir/$set.txt
+set model_file $::env(MODELS_LIB_DIR)/culantro_rpl_$set.lib
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+# Liberty's notes on output-pin timing groups
+suppress_message STA 1212
+read_corner_liberty $corner
+read_verilog $::env(MODELS_NETLIST)
+link_design culantro_rpl
+read_spef $::env(MODELS_SPEF_DIR)/$corner.spef
+set ::clock_tree_built 1
+set ::scan_en_free 0
+read_sdc $::env(MODELS_SDC_$mode)
+# The model leaves the clock uncertainty to the top, so the block's figures are taken without it.
+set_clock_uncertainty 0 [all_clocks]
+
+set file [open $model_file]
+set model [read $file]
+close $file
+set templates [read_templates $model]
+
+# The model's delay arcs are nominal, and the top derates them as cell delays, so they are compared after the
+# mode's own cell derate. Its setup and hold constraints already hold the derated paths.
+set file [open $::env(MODELS_SDC_$mode)]
+set sdc_text [read $file]
+close $file
+set derate [dict create max 1.0 min 1.0]
+foreach {all side value} [regexp -all -inline -line {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([\d.]+)\s*$} $sdc_text] {
+  dict set derate [expr {$side eq "late" ? "max" : "min"}] $value
+}
+
+set rows {}
+set counts [dict create compared 0 explained 0 failed 0]
+set check_ports [expr {$mode eq "shift" ? [concat $ports $scan_ports] : $ports}]
+foreach port $check_ports {
+  set direction [get_property [get_ports $port] direction]
+  set arcs [pin_arcs $model $templates $port]
+  set kinds [expr {$direction eq "input" ? {setup hold} : {max min}}]
+  foreach kind $kinds {
+    foreach edge {rise fall} {
+      lassign [block_figure $port $kind $edge] block clock cause endpoint
+      set model_value ""
+      if {$clock ne ""} {
+        set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+        # Setup and the early output see the early clock, hold and the late output the late one
+        set clock_side [expr {$kind in {setup min} ? "min" : "max"}]
+        set point [dict create related_pin_transition [port_slew $clock_port $clock_side rise] \
+          input_net_transition [port_slew $clock_port $clock_side rise]]
+        if {$direction eq "input"} {
+          dict set point constrained_pin_transition [port_slew $port [expr {$kind eq "setup" ? "max" : "min"}] $edge]
+        } else {
+          dict set point total_output_net_capacitance \
+            [expr {[pin_capacitance $model $port] + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] max]]}]
+        }
+        if {[catch {model_figure $arcs $clock_port $kind $edge $point} model_value]} {
+          set cause "model table: $model_value"
+          set model_value ""
+        } elseif {$model_value ne "" && $kind in {max min}} {
+          set model_value [expr {$model_value * [dict get $derate $kind]}]
+        }
+      }
+      set label "$kind [dict get {rise ^ fall v} $edge]"
+      if {$model_value ne "" && $block ne ""} {
+        # pessimism of the model: positive where the model is safe
+        set difference [expr {$kind eq "min" ? $block - $model_value : $model_value - $block}]
+        set ok [expr {$difference >= -$optimistic_bound && $difference <= $pessimistic_bound}]
+        set shown [format %9.2f $difference]
+      } else {
+        set difference ""
+        set ok [expr {$model_value eq "" && $block eq "" && $cause eq ""}]
+        set shown [format %9s -]
+        if {$cause eq "" && !$ok} {
+          set cause [expr {$model_value eq "" ? "no model arc" : "no block path"}]
+        }
+      }
+      set note ""
+      if {!$ok && $cause in {exception sram}} {
+        dict incr counts explained
+        set note [dict get {exception "explained: set_max_delay, which the model leaves out" \
+          sram "explained: through an SRAM, typical view only"} $cause]
+      } elseif {!$ok} {
+        dict incr counts failed
+        set note "FAIL[expr {$cause ne "" ? ": $cause" : ""}]"
+      } elseif {$cause eq "sram"} {
+        set note "through an SRAM, typical view only"
+      }
+      if {$model_value eq "" && $block eq "" && $cause eq ""} {
+        set note "no arc, no path"
+      } else {
+        dict incr counts compared
+      }
+      lappend rows [format "%-20s %-7s %-9s %9s %9s %s  %s" $port $label [expr {$clock eq "" ? "-" : $clock}] \
+        [expr {$model_value eq "" ? "-" : [format %.2f $model_value]}] \
+        [expr {$block eq "" ? "-" : [format %.2f $block]}] $shown $note]
+    }
+  }
+}
+
+set file [open $out_file w]
+puts $file "model check $mode $corner: [file tail $model_file] against the routed netlist with [file tail $::env(MODELS_SPEF_DIR)]/$corner.spef (ps)"
+puts $file "output delays of the model times the cell derate (late [dict get $derate max], early [dict get $derate min])"
+puts $file "diff is the model's pessimism (model less block, block less model for the early output delay);\
+ it fails below -$optimistic_bound or above $pessimistic_bound"
+puts $file [format "%-20s %-7s %-9s %9s %9s %9s  %s" port kind clock model block diff note]
+puts $file [join $rows \n]
+set verdict [expr {[dict get $counts failed] ? "FAIL" : "PASS"}]
+puts $file [format "%s %s: %d figures compared, %d outside the bounds, of which %d explained" $verdict $set \
+  [dict get $counts compared] [expr {[dict get $counts failed] + [dict get $counts explained]}] \
+  [dict get $counts explained]]
+close $file
