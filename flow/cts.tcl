@@ -165,8 +165,11 @@ estimate_parasitics -placement
 puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+functional_mode
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+shift_paths_free
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

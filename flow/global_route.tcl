@@ -14,7 +14,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair
+functional_mode
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+shift_paths_free
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 buffer_logic_ports
 detailed_placement

@@ -134,3 +134,17 @@ proc extract_for_timing {name} {
   write_spef $build/$name.spef
   read_spef $build/$name.spef
 }
+
+# Setup is repaired in functional mode. With scan_en free its paths to every scan and clock-gate test pin
+# are timed at the core period, which no mode asks for, and the repair, which goes by the worst end,
+# stopped on them. Hold is repaired with scan_en free, so that the shift links get their buffers.
+proc functional_mode {} {
+  set ::scan_en_free 0
+  read_sdc $::func_sdc
+}
+
+proc shift_paths_free {} {
+  set ::scan_en_free 1
+  unset_case_analysis [get_ports scan_en]
+  read_sdc $::func_sdc
+}
