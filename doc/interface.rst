@@ -653,8 +653,9 @@ issued is therefore never written before the resend's beat-1 read.
 From the ``phy_rx`` transfer of the beat that carries a selective NAK of K to
 the ``phy_tx`` transfer of beat 0 of flit K, with ``phy_tx_ready`` high, takes 5
 or 6 cycles and at most 8 at every phase of a new flit, a NOP and a replay
-(7 for a resend inserted into a full replay). ``nak_replay_cycles`` is the
-worst over NAKs and selective NAKs.
+(7 for a resend inserted into a full replay). A NAK that meets an issued
+resend waits for its two beats, which also takes its first replayed beat to 7
+cycles. ``nak_replay_cycles`` is the worst over NAKs and selective NAKs.
 
 Requests that meet in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,8 +31,10 @@ Names
    * - top module and sign-off level
      - ``culantro_rpl``
    * - sign-off configurations
-     - ``signoff/culantro_rpl.toml`` (base), ``signoff/culantro_rpl_final.toml``
-       (final), both including ``signoff/culantro_rpl.limits.toml``
+     - ``signoff/culantro_rpl.toml`` (base) including
+       ``signoff/culantro_rpl.limits.toml``, and ``signoff/culantro_rpl_final.toml``
+       (final) including ``signoff/culantro_rpl_final.limits.toml``, which holds
+       the same limits
    * - core clock
      - ``clk``, 941 ps in ``func``, 10 ns in ``shift``
    * - ring clock
@@ -43,6 +45,9 @@ Names
      - ``func``, ``shift``
    * - sizing parameter
      - ``READ_AHEAD_BEATS``, 2 or 3
+   * - final revision sources
+     - the frozen RTL and testbench with ``eco/final/rtl.patch`` and
+       ``eco/final/tb.patch`` applied, under ``build/final`` (``make REVISION=final``)
 
 Units
 -----
@@ -400,3 +405,60 @@ The outline that 44% utilization of the measured base netlist gives is a core
 of 309.744 by 88.290 um (27,348 um2: 11,236 um2 of SRAMs plus 7,092 um2 of
 cells with scan flops divided by 0.44, at 3.51:1), in a die of 311.904 by
 92.070 um, as the floorplan document derives.
+
+Final revision
+--------------
+
+The final revision adds selective replay. Its RTL is the frozen RTL with
+``eco/final/rtl.patch`` applied, and its testbench the frozen testbench with
+``eco/final/tb.patch``. ``make REVISION=final`` copies both to ``build/final``,
+applies the patches and runs every stage there, from the same scripts. The
+rules at the ports are in the interface document, section "Final revision:
+selective replay".
+
+Structure
+~~~~~~~~~
+
+Three units change and one is added. Replay control keeps the remembered
+number M of the last selective NAK that asked for a resend, its valid flag, and
+the flag L that a send of M has left. The read path gets a second read
+pointer and a request list of two entries (``rpl_resend_list``), each holding a
+number and a slot. The egress carries the number of each beat through the PHY
+transmit skid, so that replay control sees beat 0 of M leave at ``phy_tx``.
+
+A pending request is always for flit A+1, because the selective NAK that made
+it retired every older flit. A newer selective NAK retires that flit in turn,
+so the list never holds more than the resend being read and one request behind
+it. The second read pointer is the list head's slot and a beat flop. At a flit
+boundary the read path serves the head first, both beats, and then returns to
+the full replay where it was. When the full replay is about to read flit A+1
+anyway (a restart is pending, or its pointer jumps to A+1 or already points
+there), the request is dropped and the replay sends the flit. Resent beats use
+the SRAM read port, the credit rule and the read-ahead queue of a replay and
+reach the egress as replayed beats, so the 1,024-bit egress select keeps its
+sources and its control terms. A valid list head counts as replay activity,
+which makes the ingress, the NOP rule and the replay timer treat a resend like
+a replay with no further change.
+
+The ACK-retire loop gains one 10-bit equality between the received number and
+the register M, in parallel with the base's compares, and three terms behind
+it: a known selective NAK (ignored), a repeat (one more input to the replay
+trigger) and a new one (the resend request). Every bound still comes from a
+register, so the loop stays in one cycle. The request and the clear of the
+list follow the trigger by two gate levels, like the base's replay count.
+
+From a selective NAK at ``phy_rx`` to the resent beat 0 at ``phy_tx`` takes the
+NAK's path: the loop in cycle 1, the first read in cycle 3 (2 behind a
+committed beat-1 write), the merge register in cycle 5 and the port in cycle
+6. A resend inserted into a full replay waits for the replayed flit in progress,
+which adds at most one cycle.
+
+Size
+~~~~
+
+The final RTL adds 69 flops: 12 in replay control (M, its flag and L), 36 in
+the request list, one beat flop in the read path and 20 for the beat numbers in
+the transmit skid. Synthesis (``make REVISION=final synth``) gives 32,834 cells
+and 15,212 flops, against 32,783 and 15,143 for the base, and 6,028.2 um2 of
+standard cells against 5,988.7 um2. The requirements' 8% was an estimate: the
+added logic is small next to the 1,024-bit datapaths, which do not change.

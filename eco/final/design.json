@@ -8,6 +8,7 @@
     "build/final/rtl/rpl_sram.sv",
     "build/final/rtl/rpl_replay_buffer.sv",
     "build/final/rtl/rpl_ingress.sv",
+    "build/final/rtl/rpl_resend_list.sv",
     "build/final/rtl/rpl_read_path.sv",
     "build/final/rtl/rpl_egress.sv",
     "build/final/rtl/rpl_rx_check.sv",
@@ -57,13 +58,13 @@
       "+test=latency +seed=3",
       "+test=wrap +seed=4",
       "+test=timer +seed=5",
-      "+test=limits +seed=6",
-      "+test=reset_core +seed=7",
-      "+test=reset_ring +seed=8",
-      "+test=rx_backpressure +seed=9",
+      "+test=rx_backpressure-limits +seed=9",
+      "+test=resets-ring +seed=7",
+      "+test=phy_backpressure +seed=1",
       "+test=errors +seed=10",
       "+test=phy_backpressure +seed=11",
-      "+test=ring +seed=12"
+      "+test=selective +seed=13",
+      "+test=selective_replay +seed=14"
     ],
     "timescale": "1ns/1ps"
   },
