@@ -196,3 +196,120 @@ Second reading
      - Four replays, the request at the next trigger; the replay count clears
        when the link returns.
      - Bench ``timer`` (four timer replays, then the request; one replay after the return).
+
+Final revision
+--------------
+
+The final revision's plan (selective replay) was reviewed once more, by one
+reviewer who saw only the requirements, the plan and the base revision's
+interface and specification, across all three kinds of failure. F1 and F2 were
+shown against the plan's first version. R1 to R4 came from the reading of its
+fixed version, and the fixes are in the interface document, section "Final
+revision: selective replay". Runs named ``selective`` and ``selective_replay``
+are the final revision's testbench (``eco/final/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A partner that repeats selective NAK 105 in successive flits (A = 99,
+       U = 20): the second copy arrived before the resend of 105 had left,
+       started a full replay of 15 flits as a "repeat", and further copies
+       raised the retrain request within 11 cycles.
+     - medium
+     - A selective NAK of the remembered flit is ignored, and not counted,
+       until a send of that flit has left ``phy_tx``; only a later copy falls
+       back to a full replay, which keeps the flit remembered. The partner is
+       assumed to send each NAK once.
+     - Bench ``selective`` (the same flit named twice 3 to 19 cycles apart,
+       and in 2, 3 and 6 successive flits: one resend, at most one full
+       replay, no retrain request); MODEL_F1.
+   * - F2
+     - A selective NAK of 203 during a timer replay that had reached 253
+       (A = 200) restarted the replay, sent 203 to 253 twice, and a selective
+       NAK of 201 raised the replay count.
+     - medium
+     - During a full replay a selective NAK retires A+1 to K-1 and counts
+       nothing. If the replay has not read K it goes on, otherwise K is resent
+       at the next flit boundary and the replay continues where it was.
+     - Bench ``selective_replay`` (K before, at and 5 flits after the replay's
+       position, at every beat phase, with the 8-cycle bound); bench ``nak``
+       (a selective NAK at every beat of an 11-flit replay); MODEL_F2.
+   * - R1
+     - After link-down (retrain limit 1) a selective NAK in a partner NOP
+       started a resend, a second payload flit after link-down; during
+       retraining the same NAK started a resend, and a request pending at link
+       return was sent besides the replay.
+     - high
+     - After link-down a selective NAK requests nothing and the list is empty;
+       while retraining is requested or the link is down it only retires; link
+       return and link-down clear the list and the remembered flit.
+     - Bench ``selective`` (a selective NAK while the link is down and the one
+       replay at its return; link-down raised 0 to 5 cycles behind a selective
+       NAK, with and without a stall).
+   * - R2
+     - With the window full, an ACK of A+1 in the cycle its resend issued made
+       room, and a waiting TL flit took the same slot and overwrote beat 1
+       before the resend read it.
+     - medium
+     - New flits wait while a resend is pending or being read, through its
+       beat-1 read; the SRAM port order is stated.
+     - Bench ``selective`` (an ACK of A+1 while its resend reads the slot that
+       a waiting TL flit will take, with the window full).
+   * - R3
+     - "Started" meant the ``phy_tx`` transfer in the repeat rule but had to
+       mean the first read in the drop rule; an ACK or NAK between the two
+       dropped a resend after its beat 0 was read, splitting the flit.
+     - medium
+     - Two states: pending until the beat-0 read issues, issued from then on,
+       always completing both beats. The left flag alone decides between an
+       ignored copy and a repeat.
+     - Bench ``selective`` (a NAK of A and an ACK 0 to 6 cycles behind a
+       selective NAK, PHY stalls around the resend and between its beats,
+       with the framing check on every flit).
+   * - R4
+     - A selective NAK of 0 fell inside a window across 1023 and started a
+       resend; a selective NAK of 1 gave A = 0.
+     - low
+     - K = 0 is never in the window and never remembered; K-1 of 1 is 1023.
+     - Bench ``wrap`` (selective NAKs of A+3 and of A+128 across 1023) and
+       ``errors`` (number 0).
+
+Findings after sign-off
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A TL that sends a beat 0 where beat 1 is due, just as a NAK starts a
+       replay, saw ``tl_tx_ready`` low between the new flit's beats until the
+       replay ended; the probe was not among the runs.
+     - low
+     - The interface states the rule: ready may stay low between the new
+       flit's beats until a replay ends that became pending in the cycle of
+       the abandoned beat 0 or of the new beat 0.
+     - Bench ``errors`` (an abandoned beat 0 at 12 offsets after a NAK that
+       replays 18 flits).
+   * - P2
+     - ``+test=phy_backpressure +seed=1`` failed the timer-cause check by two
+       cycles.
+     - low
+     - The block was right: the bench measured from the last replayed beat's
+       ``phy_tx`` transfer after 12 stalled cycles. It now bounds the cycle in
+       which that beat entered the egress from the last three cycles at
+       ``phy_tx`` without a stall, and checks with no slack.
+     - Bench ``phy_backpressure`` seeds 1 and 11 and ``timer`` (a block
+       expiring one or three cycles early fails all three).
