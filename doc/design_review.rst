@@ -229,7 +229,7 @@ are the final revision's testbench (``eco/final/tb.patch``).
        assumed to send each NAK once.
      - Bench ``selective`` (the same flit named twice 3 to 19 cycles apart,
        and in 2, 3 and 6 successive flits: one resend, at most one full
-       replay, no retrain request); MODEL_F1.
+       replay, no retrain request); models ``messages_repeat``, ``fault_repeat_before_left``.
    * - F2
      - A selective NAK of 203 during a timer replay that had reached 253
        (A = 200) restarted the replay, sent 203 to 253 twice, and a selective
@@ -240,7 +240,7 @@ are the final revision's testbench (``eco/final/tb.patch``).
        at the next flit boundary and the replay continues where it was.
      - Bench ``selective_replay`` (K before, at and 5 flits after the replay's
        position, at every beat phase, with the 8-cycle bound); bench ``nak``
-       (a selective NAK at every beat of an 11-flit replay); MODEL_F2.
+       (a selective NAK at every beat of an 11-flit replay); models ``pipeline_selective``, ``fault_replay_restart``.
    * - R1
      - After link-down (retrain limit 1) a selective NAK in a partner NOP
        started a resend, a second payload flit after link-down; during

@@ -694,6 +694,9 @@ Requests that meet in the final revision
        replay's flit M has left are ignored again
    * - selective NAK of K = A+128 with the window full
      - flits A+1 to A+127 retire and K is resent
+   * - a trigger that raises the retrain request while a resend is pending
+     - the resend may still be sent; the request list clears and M is
+       forgotten when the link returns or link-down rises
    * - link return with a resend pending
      - the request list clears and M is forgotten; one full replay follows as
        in the base revision

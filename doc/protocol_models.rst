@@ -255,3 +255,229 @@ Each counterexample is a testbench case.
    * - NOP in front of a new flit
      - ACK owed, TL idle, then a flit offered back to back
      - ``tx_latency_cycles`` at most 5
+
+Final revision: selective replay
+--------------------------------
+
+Both models take the selective NAK under the constant ``SELECTIVE``, which is 0
+in the files and set to 1 by ``make`` for the runs below. With 0 the models
+are the base models, and the base runs above give the same state counts as
+before.
+
+Message model
+~~~~~~~~~~~~~
+
+A receiver that owes a NAK may send a selective NAK naming its expected flit
+instead, chosen freely at each flit it sends. With ``REPEATS`` above 0 the
+partner repeats: until its next in-order delivery it may send its selective
+NAK again in up to ``REPEATS`` later flits, NOPs included. Only selective NAKs
+are repeated, since a repeated plain NAK costs a full replay per copy in the
+base revision too.
+
+The transmitter keeps the remembered number M with its flag L, the request
+list (a pending entry and an issued entry), the replay count and a retraining
+state. A resend takes two steps: the read of beat 0 moves the pending entry to
+the issued entry, and the send puts the flit on the link. Other ends' flits can
+arrive between the two, which is how a second selective NAK meets an issued
+resend. The selective outcomes follow the final revision's rules: retirement
+up to K-1, the resend of K, the ignored copy, the repeat fallback, insertion
+into a full replay that has already sent K, and the base handling one past the
+newest flit. Every trigger counts. At a count of ``REPLAY_LIMIT`` (4) the end
+retrains instead: the running replay stops and no resend is requested until a
+free "link returns" step clears the count, M and the pending entry and starts
+one full replay. While retraining, the end sends no new, replayed or resent
+flit. The block differs here only in what reaches a PHY that is retraining: a
+resend requested before the retrain request may still be sent, and the list
+clears when the link returns, which the model's link-return step covers.
+
+Numbers, duplicate range, slots and losses are as in the base model (1 to 5,
+1 to 2, 2 slots). The ``messages_selective`` and ``messages_repeat`` runs carry
+one flit in flight each way, because two in flight with the drain check runs
+past five minutes. ``messages_selective_deep`` carries two and leaves out the
+drain check.
+
+These are checked in addition to the base checks, which all stay on:
+
+* M is always A+1 while it is valid, and the pending entry, if any, is M;
+* a full replay never sends a flit twice between two triggers;
+* a full replay from the repeat rule follows a send of M since M was set or
+  since the previous such replay (at most one full replay per send that left);
+* the selective resends since the last retirement never exceed the replay
+  count plus one. Each resend without progress needs a counted trigger before
+  the next one, so repeated selective NAKs without progress still reach
+  retraining after four full replays;
+* the link drains (now also with no issued resend and no retraining left).
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The partner may send a selective NAK K = R+1 under the same rules as a NAK (R
+no further than the newest flit sent, a further NAK or selective NAK only after
+a flit has left). A repeated selective NAK is therefore one of the inputs.
+Because the numbers run only to 3, one past a full window would read as A
+itself, so a selective NAK past the newest flit is left out when the window is
+full. The message model covers that case.
+
+Added to the transmit pipeline:
+
+* the pending entry and the second read pointer (number, slot, beat), sharing
+  the single SRAM port and the read-ahead queue with the replay read;
+* the read path serves the beat 1 of an issued resend first, then the replay's
+  beat 1, then a pending resend at a flit boundary of the replay reads, then the
+  replay's next beat 0. A stamp-stage write still takes the port first;
+* a full-replay trigger drops the queued replay beats of flits that have not
+  started, as before, but keeps the resent beats, and the issued resend's
+  beat 1 is still read;
+* new flits, ``tl_tx_ready`` and NOPs wait while a resend is pending or
+  issued, as for a replay. Buffer beats in the queue go first at an egress
+  flit boundary;
+* a timer expiry is an input only while no resend is pending, issued or has a
+  beat short of the egress merge register.
+
+These are checked in addition to the base checks: framing at ``phy_tx``
+(``flit split at phy_tx``), a resend read finds the flit it names in a fully
+written slot, queue overflow, every flit stored at a trigger still enters the
+egress in that full replay, and the stall check. The resend bound is counted
+from the selective NAK at ``phy_rx`` to beat 0 of the resent flit at
+``phy_tx``, with ``phy_tx_ready`` high, at most 6 cycles for a resend outside
+a full replay (``RESEND_LIMIT``) and at most 7 for an insertion into one
+(``INSERT_LIMIT``). The NAK to first replayed beat bound is checked at 7 in the
+selective settings (see below) and at 6 when no plain NAK is an input.
+
+Sizes
+~~~~~
+
+Requests collide at 2 slots. Both list entries are used when a second
+selective NAK arrives while a resend is issued, which both models reach at 2
+slots. A third selective NAK that replaces a pending entry needs K1 issued with
+K2 and K3 still stored. New flits wait while a resend is pending, so all three
+were stored together, which takes 3 slots. The message model at 3 slots runs
+far past five minutes, so that case is only in ``pipeline_selective_window3``.
+
+Each of these was seen reachable once by adding a temporary assertion that
+the case never happens: both entries in use, insertion into a full replay, the
+repeat fallback, retraining, a NAK meeting a pending and an issued resend, a
+selective NAK and an expiry in one cycle, and the third selective NAK at
+window 3.
+
+Decisions
+~~~~~~~~~
+
+NAK to first replayed beat in 7 cycles (``fault_nak_6_selective``). A full
+replay of flit 1 runs, the egress has taken its replayed beat 0, and a
+selective NAK 1 arrived after the replay read flit 1, so a resend of flit 1 is
+issued with beat 0 read. A NAK arrives in cycle 0 and starts a new replay in
+cycle 1. The owed replay beat 1 goes in cycle 2, the resent flit in cycles 3
+and 4, and the new replay's beat 0 reaches ``phy_tx`` in cycle 7. We keep the
+rule that an issued resend always completes, so the second read pointer never
+aborts, and check 7 in the selective settings. That is within the 8 of the
+interface but above the plan's 6, so the specification has to state 7 for a
+NAK that meets an issued resend.
+
+Insertion in 7 cycles. A full replay of flits 1 and 2 from the repeat rule
+has read beat 0 of flit 2 when a selective NAK 2 arrives. The replay had read
+K, so flit 2 is resent after the replay's flits 1 and 2, and its beat 0 reaches
+``phy_tx`` in cycle 7 (``INSERT_LIMIT`` 6 fails). We take "already read" to
+include a read issued in the cycle of the ACK-retire stage, and insert at the
+next flit boundary of the read path, so beats already in the read-ahead queue
+go first. This meets the 7 of the rules. A resend outside a full replay reaches
+``phy_tx`` within 6 cycles (``RESEND_LIMIT`` 5 fails).
+
+Where the rules are silent, the models take these choices. No trace forced
+them, and none of them is contradicted by a run:
+
+* U in the test for one past the newest is the registered count, before a
+  flit committed in the same cycle;
+* a trigger at a replay count of 4 clears the pending entry and stops the
+  running replay. M stays until the link returns;
+* an expiry in the cycle of a repeat gives one full replay, and M stays;
+* beat 0 of M leaving ``phy_tx`` in the cycle in which M is set does not set
+  L.
+
+Fault runs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rule put back
+     - failure
+   * - ``fault_repeat_before_left``
+     - a copy of the selective NAK before the resend left is taken as a
+       repeat (with a repeating partner this climbs to retraining without a
+       loss)
+     - full replay from the repeat rule before the send of M left
+   * - ``fault_replay_restart``
+     - a selective NAK during a full replay restarts the replay and counts
+     - the restarted replay sends flit 1 a second time without a trigger
+   * - ``fault_resend_mid_flit``
+     - the resend read may start between the two beats of a replay read
+     - beat 0 of the resent flit follows a replayed beat 0 at ``phy_tx``
+   * - ``fault_resend_after_replay``
+     - a pending resend waits for the full replay to end
+     - selective NAK to resent beat 0 over 7 cycles
+   * - ``fault_nak_6_selective``
+     - the plan's 6 cycles from NAK to replay
+     - 7 cycles when the NAK meets an issued resend (trace above)
+
+Runs
+~~~~
+
+All figures are from one ``make model`` run with rumur v2025.02.02 and 4
+threads, which took 20 min 25 s with the base runs and all fault runs. The
+base runs gave the state counts in the base table (the bounded window 3 run
+1,451,529), and took up to half as long again as listed there, on a busier
+machine. The bounded runs count slightly different states from run to run
+(``pipeline_selective_window3`` counted 4,642,736 in an earlier run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - states
+     - time
+   * - ``messages_selective``
+     - TL of one end, 1 flit in flight each way, any number of losses, timer
+     - 1,873,112
+     - 37 s
+   * - ``messages_repeat``
+     - as ``messages_selective``, partner repeats once
+     - 5,359,076
+     - 122 s
+   * - ``messages_selective_deep``
+     - as ``messages_selective`` with 2 flits in flight, no drain check
+     - 14,518,676
+     - 137 s
+   * - ``pipeline_selective``
+     - ACK and selective NAK inputs, window 2
+     - 1,926,093
+     - 63 s
+   * - ``pipeline_selective_nak``
+     - all inputs, window 2, first 22 cycles only
+     - 4,005,301
+     - 117 s
+   * - ``pipeline_selective_window3``
+     - all inputs, window 3, first 18 cycles only
+     - 6,550,614
+     - 199 s
+
+The fault runs took 26 s or less each.
+
+Left out
+~~~~~~~~
+
+* Link-down, core reset, the retrain count and the snapshot counters. Link-down
+  and reset clear the selective state as in the rules, which no run shows.
+* In the message model, the third selective NAK that replaces a pending entry
+  (it needs 3 slots), selective NAKs in both directions with losses, and the
+  drain check with two flits in flight or a partner that repeats twice.
+* In the pipeline model, the replay count, retraining and a repeating partner
+  that sends faster than one selective NAK per flit sent. Plain NAKs and
+  expiries meet selective NAKs only in the first 22 cycles at window 2 and the
+  first 18 at window 3.
+* The time from a selective NAK to beat 0 of K when a running replay has not
+  read K yet and simply goes on. There is no resend in that case, and the model
+  does not count it.
+* The latency watch is not run with selective NAKs.

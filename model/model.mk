@@ -21,6 +21,16 @@ PIPE_WATCH := -e 's/^  REPLAY : 1;/  REPLAY : 0;/' -e 's/^  WATCH : 0;/  WATCH :
 PIPE_WINDOW3 := -e 's/^  SLOTS : 2;/  SLOTS : 3;/' -e 's/^  SEQ_TOP : 3;/  SEQ_TOP : 4;/' $(PIPE_NAK6)
 fault = -e 's/^  FAULT : 0;/  FAULT : $(1);/'
 
+# final revision (selective replay)
+MSG_SELECTIVE := -e 's/^  SELECTIVE : 0;/  SELECTIVE : 1;/' -e 's/^  CHANNEL : 2;/  CHANNEL : 1;/'
+MSG_SELECTIVE_DEEP := -e 's/^  SELECTIVE : 0;/  SELECTIVE : 1;/' -e 's/^  CHECK_DRAIN : 1;/  CHECK_DRAIN : 0;/'
+MSG_REPEAT := $(MSG_SELECTIVE) -e 's/^  REPEATS : 0;/  REPEATS : 1;/'
+PIPE_ACK_ONLY := -e 's/^  NAK : 1;/  NAK : 0;/' -e 's/^  EXPIRE : 1;/  EXPIRE : 0;/'
+PIPE_SELECTIVE := -e 's/^  SELECTIVE : 0;/  SELECTIVE : 1;/' -e 's/^  NAK_LIMIT : 8;/  NAK_LIMIT : 7;/' \
+                  -e 's/^  RESEND_LIMIT : 8;/  RESEND_LIMIT : 6;/'
+PIPE_SELECTIVE_ACK := $(PIPE_SELECTIVE) $(PIPE_ACK_ONLY) -e 's/^  NAK_LIMIT : 7;/  NAK_LIMIT : 6;/'
+PIPE_SELECTIVE_WINDOW3 := $(PIPE_SELECTIVE) -e 's/^  SLOTS : 2;/  SLOTS : 3;/' -e 's/^  SEQ_TOP : 3;/  SEQ_TOP : 4;/'
+
 define model_run
 	@mkdir -p $(MODEL_BUILD)
 	sed -e '' $(3) model/$(2).m > $(MODEL_BUILD)/$(1).m
@@ -67,3 +77,14 @@ model: model-tool
 	$(call model_run,fault_credit,rpl_pipeline,$(call fault,6),,read-ahead queue overflow)
 	$(call model_run,fault_stamp_in_replay,rpl_pipeline,$(PIPE_WINDOW3) $(call fault,7),--bound 14,NAK to replay over the limit)
 	$(call model_run,fault_latency_4,rpl_pipeline,$(PIPE_WATCH) -e 's/^  LATENCY_LIMIT : 5;/  LATENCY_LIMIT : 4;/',,TL to PHY latency over the limit)
+	$(call model_run,messages_selective,rpl_messages,$(MSG_SELECTIVE),,No error found)
+	$(call model_run,messages_repeat,rpl_messages,$(MSG_REPEAT),,No error found)
+	$(call model_run,messages_selective_deep,rpl_messages,$(MSG_SELECTIVE_DEEP),,No error found)
+	$(call model_run,pipeline_selective,rpl_pipeline,$(PIPE_SELECTIVE_ACK),,No error found)
+	$(call model_run,pipeline_selective_nak,rpl_pipeline,$(PIPE_SELECTIVE),--bound 22,No error found)
+	$(call model_run,pipeline_selective_window3,rpl_pipeline,$(PIPE_SELECTIVE_WINDOW3),--bound 18,No error found)
+	$(call model_run,fault_repeat_before_left,rpl_messages,$(MSG_REPEAT) $(call fault,7),,repeat replay before its send left)
+	$(call model_run,fault_replay_restart,rpl_messages,$(MSG_SELECTIVE) $(call fault,8),,flit replayed twice without a trigger)
+	$(call model_run,fault_resend_mid_flit,rpl_pipeline,$(PIPE_SELECTIVE_ACK) $(call fault,8),,flit split at phy_tx)
+	$(call model_run,fault_resend_after_replay,rpl_pipeline,-e 's/^  SELECTIVE : 0;/  SELECTIVE : 1;/' $(PIPE_ACK_ONLY) $(call fault,9),,selective NAK to resend over the limit)
+	$(call model_run,fault_nak_6_selective,rpl_pipeline,$(PIPE_SELECTIVE) -e 's/^  NAK_LIMIT : 7;/  NAK_LIMIT : 6;/',--bound 22,NAK to replay over the limit)

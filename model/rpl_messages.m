@@ -1,6 +1,7 @@
 -- Go-back replay between two Culantro-RPL ends, one flit per step.
--- Left out: beat timing (see rpl_pipeline.m), replay and retrain counts,
--- retraining, link-down, selective NAK, resets, the ring and its counters.
+-- Left out: beat timing (see rpl_pipeline.m), the retrain count, link-down,
+-- resets, the ring and its counters. The replay count and retraining are
+-- only in the selective settings.
 
 const
   SEQ_TOP : 5;
@@ -19,6 +20,14 @@ const
   ONE_SIDED : 1;
   CHECK_DRAIN : 1;
 
+  -- Final revision. SELECTIVE lets a receiver send a selective NAK in place
+  -- of a NAK and turns on the replay count and retraining. REPEATS is how
+  -- many further copies of its selective NAK a repeating partner may send
+  -- before its next in-order delivery.
+  SELECTIVE : 0;
+  REPEATS : 0;
+  REPLAY_LIMIT : 4;
+
   -- 0 is the design. Each other value puts back one rejected rule so that
   -- make can show the model catches it.
   FAULT : 0;
@@ -31,7 +40,8 @@ type
   Offset : 0..SLOTS-1;
   Depth : 0..CHANNEL;
   Position : 0..CHANNEL-1;
-  Kind : enum { KindNone, KindAck, KindNak };
+  Kind : enum { KindNone, KindAck, KindNak, KindSelective };
+  Rounds : 0..REPLAY_LIMIT;
   Ingress : enum { Empty, Half, Stalled, Whole };
 
   Flit : record
@@ -52,6 +62,16 @@ type
     replay_offset : Offset;
     ingress : Ingress;
     tl_tag : Seq;
+    remembered : Seq;
+    left : boolean;
+    requested : Seq;
+    issued : Seq;
+    issued_tag : Seq;
+    replays : Rounds;
+    retraining : boolean;
+    free_resends : 0..REPLAY_LIMIT + 2;
+    replayed : array [Slot] of boolean;
+    remembered_sent : boolean;
   end;
 
   Receiver : record
@@ -61,6 +81,7 @@ type
     nak_sent : boolean;
     ack_owed : boolean;
     tl_tag : Seq;
+    copies : 0..REPEATS;
   end;
 
   Channel : record
@@ -133,7 +154,7 @@ begin
   undefine link[e].flits[link[e].depth];
 end;
 
-procedure send(e : Node; payload : boolean; seq : Seq; tag : Seq);
+procedure send(e : Node; payload : boolean; seq : Seq; tag : Seq; selective : boolean);
 var f : Flit;
 begin
   undefine f;
@@ -141,15 +162,30 @@ begin
   f.seq := seq;
   if payload then
     f.tag := tag;
+    if tx[e].remembered != 0 & seq = tx[e].remembered then
+      tx[e].left := true;
+      tx[e].remembered_sent := true;
+    end;
   end;
 
   -- DLP from the own receiver
   f.number := 0;
-  if rx[e].nak_owed then
+  if rx[e].nak_owed & selective then
+    f.kind := KindSelective;
+    f.number := rx_next(rx[e].last);
+    rx[e].nak_owed := false;
+    rx[e].nak_sent := true;
+    rx[e].copies := REPEATS;
+  elsif rx[e].nak_owed then
     f.kind := KindNak;
     f.number := rx[e].last;
     rx[e].nak_owed := false;
     rx[e].nak_sent := true;
+  elsif selective then
+    assert rx[e].copies > 0 "repeat without a selective NAK";
+    f.kind := KindSelective;
+    f.number := rx_next(rx[e].last);
+    rx[e].copies := rx[e].copies - 1;
   elsif rx[e].any then
     f.kind := KindAck;
     f.number := rx[e].last;
@@ -170,7 +206,19 @@ begin
     if i < count then
       assert !isundefined(tx[e].buffer[slot_of(e, i)]) "retired slot was free";
       undefine tx[e].buffer[slot_of(e, i)];
+      if SELECTIVE = 1 then
+        tx[e].replayed[slot_of(e, i)] := false;
+      end;
     end;
+  end;
+
+  -- M is always A+1, so any retirement retires it and drops its request
+  if SELECTIVE = 1 & count > 0 then
+    tx[e].replays := 0;
+    tx[e].free_resends := 0;
+    tx[e].remembered := 0;
+    tx[e].left := false;
+    tx[e].requested := 0;
   end;
   tx[e].head := (tx[e].head + count) % SLOTS;
   tx[e].acked := tx_add(tx[e].acked, count);
@@ -189,6 +237,89 @@ begin
   end;
 end;
 
+-- replay trigger with the replay count, final revision
+procedure trigger(e : Node; repeat : boolean);
+begin
+  if tx[e].retraining then
+    return;
+  end;
+  tx[e].requested := 0;
+  if tx[e].replays = REPLAY_LIMIT then
+    tx[e].retraining := true;
+    tx[e].replaying := false;
+    undefine tx[e].replay_offset;
+    return;
+  end;
+  tx[e].replays := tx[e].replays + 1;
+  tx[e].replaying := true;
+  tx[e].replay_offset := 0;
+  for i : Slot do
+    tx[e].replayed[i] := false;
+  end;
+  tx[e].left := false;
+  if repeat then
+    assert tx[e].remembered_sent "repeat replay before its send left";
+    tx[e].remembered_sent := false;
+  else
+    tx[e].remembered := 0;
+  end;
+end;
+
+procedure request(e : Node; number : Seq);
+begin
+  if tx[e].requested != 0 then
+    assert tx[e].issued != 0 "two pending resends";
+  end;
+  tx[e].requested := number;
+end;
+
+procedure take_selective(e : Node; number : Seq);
+var distance : 0..SEQ_TOP;
+begin
+  distance := tx_dist(tx[e].acked, number);
+  assert distance >= 1 & distance <= tx[e].stored + 1 "selective NAK outside the window";
+
+  -- one past the newest: a NAK of the newest flit
+  if distance = tx[e].stored + 1 then
+    retire(e, tx[e].stored);
+    return;
+  end;
+
+  if tx[e].retraining then
+    retire(e, distance - 1);
+    return;
+  end;
+
+  if number = tx[e].remembered then
+    if tx[e].left | FAULT = 7 then
+      trigger(e, true);
+    end;
+    return;
+  end;
+
+  retire(e, distance - 1);
+  if distance = 1 then
+    tx[e].free_resends := tx[e].free_resends + 1;
+  end;
+  tx[e].remembered := number;
+  tx[e].left := false;
+  tx[e].remembered_sent := false;
+
+  -- A replay that has not sent K yet simply goes on.
+  if tx[e].replaying & FAULT = 8 then
+    if tx[e].replays = REPLAY_LIMIT then
+      tx[e].retraining := true;
+      tx[e].replaying := false;
+      undefine tx[e].replay_offset;
+    else
+      tx[e].replays := tx[e].replays + 1;
+      tx[e].replay_offset := 0;
+    end;
+  elsif !tx[e].replaying | tx[e].replay_offset > 0 then
+    request(e, number);
+  end;
+end;
+
 procedure take_dlp(e : Node; kind : Kind; number : Seq);
 var distance : 0..SEQ_TOP;
 begin
@@ -196,6 +327,10 @@ begin
     return;
   end;
   assert number != 0 "ACK/NAK number 0";
+  if kind = KindSelective then
+    take_selective(e, number);
+    return;
+  end;
   distance := tx_dist(tx[e].acked, number);
 
   if kind = KindAck then
@@ -208,7 +343,11 @@ begin
   else
     assert distance <= tx[e].stored "NAK outside the window";
     retire(e, distance);
-    if tx[e].stored > 0 then
+    if SELECTIVE = 1 then
+      if tx[e].stored > 0 then
+        trigger(e, false);
+      end;
+    elsif tx[e].stored > 0 then
       tx[e].replaying := true;
       tx[e].replay_offset := 0;
     end;
@@ -240,6 +379,7 @@ begin
     rx[e].any := true;
     rx[e].nak_sent := false;
     rx[e].ack_owed := true;
+    rx[e].copies := 0;
   elsif f.seq != 0 & rx_dist(f.seq, expected) >= 1 & rx_dist(f.seq, expected) <= HALF then
     rx[e].ack_owed := true;
   else
@@ -287,30 +427,42 @@ ruleset e : Node do
     tx[e].ingress := Whole;
   end;
 
+  -- selective: the DLP carries a selective NAK, or a repeat of one
+  ruleset selective : boolean do
+
   rule "new flit"
     tx[e].ingress = Whole & tx[e].stored < SLOTS & !tx[e].replaying & has_room(e)
+    & tx[e].requested = 0 & tx[e].issued = 0 & !tx[e].retraining
+    & (selective -> SELECTIVE = 1 & (rx[e].nak_owed | rx[e].copies > 0))
   ==>
   var slot : Slot;
   begin
     slot := slot_of(e, tx[e].stored);
     assert isundefined(tx[e].buffer[slot]) "new flit overwrites an unacknowledged flit";
     tx[e].buffer[slot] := tx[e].tl_tag;
-    send(e, true, tx[e].next_seq, tx[e].tl_tag);
+    send(e, true, tx[e].next_seq, tx[e].tl_tag, selective);
     tx[e].tl_tag := rx_next(tx[e].tl_tag);
     tx[e].stored := tx[e].stored + 1;
     tx[e].next_seq := tx_add(tx[e].next_seq, 1);
     tx[e].ingress := Empty;
   end;
 
+  -- A pending or issued resend goes before the replay's next flit.
   rule "replay flit"
     tx[e].replaying & has_room(e)
+    & tx[e].requested = 0 & tx[e].issued = 0
+    & (selective -> SELECTIVE = 1 & (rx[e].nak_owed | rx[e].copies > 0))
   ==>
   var slot : Slot;
   begin
     assert tx[e].replay_offset < tx[e].stored "replay past the stored flits";
     slot := slot_of(e, tx[e].replay_offset);
     assert !isundefined(tx[e].buffer[slot]) "replay reads a free slot";
-    send(e, true, tx_add(tx[e].acked, tx[e].replay_offset + 1), tx[e].buffer[slot]);
+    if SELECTIVE = 1 then
+      assert !tx[e].replayed[slot] "flit replayed twice without a trigger";
+      tx[e].replayed[slot] := true;
+    end;
+    send(e, true, tx_add(tx[e].acked, tx[e].replay_offset + 1), tx[e].buffer[slot], selective);
     if tx[e].replay_offset + 1 = tx[e].stored then
       tx[e].replaying := false;
       undefine tx[e].replay_offset;
@@ -319,22 +471,70 @@ ruleset e : Node do
     end;
   end;
 
-  rule "NOP"
-    (rx[e].ack_owed | rx[e].nak_owed) & has_room(e) & !tx[e].replaying
-    & !(tx[e].ingress = Whole & tx[e].stored < SLOTS)
-    & !(FAULT = 4 & tx[e].ingress != Empty)
-    & !(FAULT = 5 & tx[e].ingress = Whole)
+  -- The read of beat 0 moves the request to the issued entry.
+  rule "resend read"
+    tx[e].requested != 0 & tx[e].issued = 0 & !tx[e].retraining & !selective
+  ==>
+  var distance : 0..SEQ_TOP;
+  begin
+    distance := tx_dist(tx[e].acked, tx[e].requested);
+    assert distance >= 1 & distance <= tx[e].stored "resend of a retired flit";
+    tx[e].issued := tx[e].requested;
+    tx[e].issued_tag := tx[e].buffer[slot_of(e, distance - 1)];
+    tx[e].requested := 0;
+  end;
+
+  rule "resend flit"
+    tx[e].issued != 0 & has_room(e)
+    & (selective -> SELECTIVE = 1 & (rx[e].nak_owed | rx[e].copies > 0))
   ==>
   begin
-    send(e, false, 0, 0);
+    send(e, true, tx[e].issued, tx[e].issued_tag, selective);
+    tx[e].issued := 0;
+    undefine tx[e].issued_tag;
+  end;
+
+  rule "NOP"
+    (rx[e].ack_owed | rx[e].nak_owed | selective & rx[e].copies > 0)
+    & has_room(e) & !tx[e].replaying
+    & tx[e].requested = 0 & tx[e].issued = 0
+    & !(tx[e].ingress = Whole & tx[e].stored < SLOTS & !tx[e].retraining)
+    & !(FAULT = 4 & tx[e].ingress != Empty)
+    & !(FAULT = 5 & tx[e].ingress = Whole)
+    & (selective -> SELECTIVE = 1 & (rx[e].nak_owed | rx[e].copies > 0))
+  ==>
+  begin
+    send(e, false, 0, 0, selective);
   end;
 
   rule "replay timer"
     TIMER = 1 & tx[e].stored > 0 & !tx[e].replaying
+    & tx[e].requested = 0 & tx[e].issued = 0 & !tx[e].retraining & !selective
   ==>
   begin
-    tx[e].replaying := true;
-    tx[e].replay_offset := 0;
+    if SELECTIVE = 1 then
+      trigger(e, false);
+    else
+      tx[e].replaying := true;
+      tx[e].replay_offset := 0;
+    end;
+  end;
+
+  rule "link returns"
+    tx[e].retraining & !selective
+  ==>
+  begin
+    tx[e].retraining := false;
+    tx[e].replays := 0;
+    tx[e].free_resends := 0;
+    tx[e].remembered := 0;
+    tx[e].left := false;
+    tx[e].requested := 0;
+    if tx[e].stored > 0 then
+      trigger(e, false);
+    end;
+  end;
+
   end;
 
   -- link from e to its partner
@@ -399,6 +599,18 @@ begin
     rx[e].nak_sent := false;
     rx[e].ack_owed := false;
     rx[e].tl_tag := 1;
+    rx[e].copies := 0;
+    tx[e].remembered := 0;
+    tx[e].left := false;
+    tx[e].requested := 0;
+    tx[e].issued := 0;
+    tx[e].replays := 0;
+    tx[e].retraining := false;
+    tx[e].free_resends := 0;
+    tx[e].remembered_sent := false;
+    for i : Slot do
+      tx[e].replayed[i] := false;
+    end;
     link[e].depth := 0;
   end;
   losses := 0;
@@ -414,9 +626,22 @@ ruleset e : Node do
     forall i : Offset do
       (i < tx[e].stored) = !isundefined(tx[e].buffer[slot_of(e, i)])
     end;
+
+  invariant "remembered flit is not the oldest"
+    tx[e].remembered = 0
+    | tx[e].stored > 0 & tx[e].remembered = tx_add(tx[e].acked, 1);
+
+  invariant "pending resend is not the remembered flit"
+    tx[e].requested = 0 | tx[e].requested = tx[e].remembered;
+
+  -- Each resend without progress needs a counted trigger before the next
+  -- one, so four replays still lead to retraining.
+  invariant "resends without progress outrun the replay count"
+    tx[e].free_resends <= tx[e].replays + 1;
 end;
 
 liveness "link drains"
   CHECK_DRAIN = 0 | forall e : Node do
     tx[e].stored = 0 & link[e].depth = 0 & !rx[e].ack_owed & !rx[e].nak_owed
+    & tx[e].issued = 0 & !tx[e].retraining
   end;

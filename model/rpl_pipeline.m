@@ -1,8 +1,8 @@
 -- Culantro-RPL transmit pipeline, one rule per clk cycle.
 -- Left out: the receive path (the partner's ACK/NAK, owed ACKs and timer
--- expiry are free inputs, limited to flits already sent), selective NAK,
--- retraining, link-down, resets, the ring, flit contents beyond the number,
--- and a PHY transmit skid (the output register stalls on phy_tx_ready).
+-- expiry are free inputs, limited to flits already sent), retraining,
+-- link-down, resets, the ring, flit contents beyond the number, the replay
+-- count, and a PHY transmit skid (the output register stalls on phy_tx_ready).
 
 const
   SEQ_TOP : 3;
@@ -10,6 +10,8 @@ const
   READ_AHEAD_BEATS : 2;
   LATENCY_LIMIT : 5;
   NAK_LIMIT : 8;
+  RESEND_LIMIT : 8;
+  INSERT_LIMIT : 7;
   STALL_LIMIT : 8;
 
   -- make runs NAKs and timer expiry as inputs (REPLAY 1) and, apart, the
@@ -17,6 +19,13 @@ const
   -- beats that see no replay anyway.
   REPLAY : 1;
   WATCH : 0;
+
+  -- Final revision: selective NAK as a further input, with the second read
+  -- pointer and the request list. NAK and EXPIRE let the selective settings
+  -- leave out the plain NAK or the timer expiry to keep the run short.
+  SELECTIVE : 0;
+  NAK : 1;
+  EXPIRE : 1;
 
   -- 0 is the design. Each other value puts back one rejected rule so that
   -- make can show the model catches it.
@@ -27,11 +36,11 @@ type
   Slot : 0..SLOTS-1;
   Count : 0..SLOTS;
   Source : enum { FromTl, FromBuffer, FromNop };
-  Kind : enum { KindNone, KindAck, KindNak };
+  Kind : enum { KindNone, KindAck, KindNak, KindSelective };
   Watch : enum { Idle, Timing, Excused };
   QueueIndex : 0..READ_AHEAD_BEATS-1;
   QueueDepth : 0..READ_AHEAD_BEATS;
-  Age : 0..NAK_LIMIT;
+  Age : 0..NAK_LIMIT + RESEND_LIMIT;
   Stall : 0..STALL_LIMIT;
 
   Beat : record
@@ -40,6 +49,7 @@ type
     last : boolean;
     watched : boolean;
     gen : boolean;
+    resend : boolean;
   end;
 
   Stage : record
@@ -85,6 +95,16 @@ var
   queue : array [QueueIndex] of Beat;
   queue_count : QueueDepth;
 
+  -- selective resend: remembered number and its left flag, pending entry,
+  -- second read pointer (issued entry, beat 1 still to read)
+  remembered : Seq;
+  left : boolean;
+  request : Seq;
+  request_gen : boolean;
+  resend_seq : Seq;
+  resend_slot : Slot;
+  egress_resend : boolean;
+
   -- ACK-retire stage
   dlp_kind : Kind;
   dlp_number : Seq;
@@ -97,6 +117,8 @@ var
   nak_watch : Watch;
   nak_age : Age;
   nak_gen : boolean;
+  nak_resend : boolean;
+  nak_insert : boolean;
   nak_armed : boolean;
   nak_allowed : boolean;
   stall : Stall;
@@ -127,6 +149,33 @@ begin
   return dlp_number;
 end;
 
+-- a pending or issued resend holds new flits and NOPs back
+function read_busy() : boolean;
+begin
+  return replaying | request != 0 | resend_seq != 0;
+end;
+
+-- the timer holds until the resend's last beat enters the egress
+function resend_busy() : boolean;
+begin
+  if request != 0 | resend_seq != 0 | egress_resend then
+    return true;
+  end;
+  if in_flight.valid then
+    if in_flight.beat.resend then
+      return true;
+    end;
+  end;
+  for i : QueueIndex do
+    if i < queue_count then
+      if queue[i].resend then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- read-ahead queue
 
 procedure queue_push(b : Beat);
@@ -151,25 +200,33 @@ end;
 -- that the egress still owes is kept, or read next if it is not yet read.
 procedure flush_replay();
 var need : boolean;
+    kept : QueueDepth;
 begin
-  need := egress_open & egress_source = FromBuffer & FAULT != 5;
-  if need & queue_count > 0 & queue[0].last then
-    for i : QueueIndex do
-      if i > 0 then
-        undefine queue[i];
+  -- resent beats stay, an issued resend always completes
+  need := egress_open & egress_source = FromBuffer & !egress_resend & FAULT != 5;
+  kept := 0;
+  for i : QueueIndex do
+    if i < queue_count then
+      if queue[i].resend | need & i = 0 & queue[i].last then
+        if !queue[i].resend then
+          need := false;
+        end;
+        queue[kept] := queue[i];
+        kept := kept + 1;
       end;
     end;
-    queue_count := 1;
-    need := false;
-  else
-    undefine queue;
-    queue_count := 0;
   end;
+  for i : QueueIndex do
+    if i >= kept then
+      undefine queue[i];
+    end;
+  end;
+  queue_count := kept;
 
   if in_flight.valid then
-    if need & in_flight.beat.last then
+    if need & in_flight.beat.last & !in_flight.beat.resend then
       need := false;
-    else
+    elsif !in_flight.beat.resend then
       in_flight.valid := false;
       undefine in_flight.beat;
     end;
@@ -223,6 +280,13 @@ begin
   acked := seq_add(acked, count);
   head := slot_add(head, count);
   stored := stored - count;
+
+  -- M is always A+1, so any retirement retires it and drops its request
+  if SELECTIVE = 1 & count > 0 then
+    remembered := 0;
+    left := false;
+    request := 0;
+  end;
 end;
 
 procedure start_replay();
@@ -241,6 +305,7 @@ begin
   for i : Slot do
     pending[slot_add(head, i)] := i < stored;
   end;
+  request := 0;
 end;
 
 -- one clk cycle
@@ -255,8 +320,10 @@ rule "cycle"
   & (rx_kind = KindNone -> rx_count = 0)
   & rx_count <= seq_dist(partner_base(), sent_upto)
   & seq_dist(acked, sent_upto) <= stored
-  & (expire -> stored > 0 & !replaying & REPLAY = 1)
-  & (rx_kind = KindNak -> REPLAY = 1 & nak_allowed)
+  & (expire -> stored > 0 & !replaying & REPLAY = 1 & EXPIRE = 1 & !resend_busy())
+  & (rx_kind = KindNak -> REPLAY = 1 & NAK = 1 & nak_allowed)
+  -- With so few numbers, one past a full window would read as A itself.
+  & (rx_kind = KindSelective -> SELECTIVE = 1 & nak_allowed & rx_count + 1 < SEQ_TOP)
   & (rx_kind != KindNone -> dlp_kind = KindNone)
 ==>
 var
@@ -279,6 +346,13 @@ var
   trigger : boolean;
   new_beat : Beat;
   base : Seq;
+  busy : boolean;
+  distance : 0..SEQ_TOP;
+  registered : Count;
+  repeat : boolean;
+  requested : boolean;
+  had_request : boolean;
+  old_gen : boolean;
 begin
   undefine chosen;
   chosen.valid := false;
@@ -289,6 +363,7 @@ begin
   commit := false;
   arriving := in_flight;
   base := partner_base();
+  busy := read_busy();
 
   -- phy_tx
   out_fire := output.valid & phy_ready;
@@ -322,8 +397,14 @@ begin
       undefine watch_age;
     end;
 
+    if !output.beat.last & output.beat.source != FromNop
+       & remembered != 0 & output.beat.seq = remembered then
+      left := true;
+    end;
+
     if output.beat.source = FromBuffer & !output.beat.last
-       & nak_watch != Idle & !nak_armed & output.beat.gen = nak_gen then
+       & nak_watch != Idle & !nak_armed & output.beat.gen = nak_gen
+       & output.beat.resend = nak_resend then
       nak_watch := Idle;
       undefine nak_age;
     end;
@@ -361,20 +442,22 @@ begin
         chosen.valid := true;
         chosen.beat.source := FromNop; chosen.beat.seq := 0;
         chosen.beat.last := true; chosen.beat.watched := false;
+        chosen.beat.resend := false;
       end;
     else
-      if replaying & queue_count > 0 then
+      if (replaying | SELECTIVE = 1) & queue_count > 0 then
         chosen.valid := true; chosen.beat := queue[0]; took_queue := true;
-      elsif replaying & queue_count = 0 & arriving.valid then
+      elsif (replaying | SELECTIVE = 1) & queue_count = 0 & arriving.valid then
         chosen := arriving; took_flight := true;
-      elsif !replaying & stamp.valid & !stamp.beat.last
+      elsif !busy & stamp.valid & !stamp.beat.last
             & (FAULT = 1 | skid_count >= 1 & skid[0].last) then
         chosen := stamp; took_stamp := true;
-      elsif owed & (!replaying | FAULT = 3 & queue_count = 0 & !arriving.valid)
+      elsif owed & (!busy | FAULT = 3 & queue_count = 0 & !arriving.valid)
             & !(whole_waiting & FAULT != 4) then
         chosen.valid := true;
         chosen.beat.source := FromNop; chosen.beat.seq := 0;
         chosen.beat.last := false; chosen.beat.watched := false;
+        chosen.beat.resend := false;
       end;
     end;
   end;
@@ -382,8 +465,9 @@ begin
     if chosen.beat.last then
       egress_open := false;
       undefine egress_source;
+      egress_resend := false;
       owed := false;
-      if chosen.beat.source = FromBuffer & chosen.beat.gen = gen
+      if chosen.beat.source = FromBuffer & chosen.beat.gen = gen & !chosen.beat.resend
          & seq_dist(acked, chosen.beat.seq) >= 1
          & seq_dist(acked, chosen.beat.seq) <= stored then
         pending[slot_add(head, seq_dist(acked, chosen.beat.seq) - 1)] := false;
@@ -391,6 +475,7 @@ begin
     else
       egress_open := true;
       egress_source := chosen.beat.source;
+      egress_resend := chosen.beat.resend;
     end;
     merge := chosen;
   elsif merge_moves then
@@ -419,6 +504,40 @@ begin
   in_flight.valid := false;
   undefine in_flight.beat;
 
+  -- resend read: beat 1 of an issued resend first, a pending one only at a
+  -- flit boundary of the replay reads
+  if SELECTIVE = 1 & !port_busy & queue_count < READ_AHEAD_BEATS & !orphan
+     & (resend_seq != 0
+        | request != 0 & !(replaying & read_last & FAULT != 8)
+        & !(replaying & FAULT = 9)) then
+    if resend_seq != 0 then
+      slot := resend_slot;
+      seq := resend_seq;
+      in_flight.beat.last := true;
+      resend_seq := 0;
+      undefine resend_slot;
+    else
+      assert seq_dist(acked, request) >= 1 & seq_dist(acked, request) <= stored
+        "resend of a flit not stored";
+      slot := slot_add(head, seq_dist(acked, request) - 1);
+      seq := request;
+      in_flight.beat.last := false;
+      resend_seq := request;
+      resend_slot := slot;
+      request := 0;
+    end;
+    assert !isundefined(sram[slot][false]) & !isundefined(sram[slot][true])
+      "resend read of a slot not fully written";
+    assert sram[slot][in_flight.beat.last] = seq "resend read of the wrong flit";
+    port_busy := true;
+    in_flight.valid := true;
+    in_flight.beat.source := FromBuffer;
+    in_flight.beat.seq := seq;
+    in_flight.beat.watched := false;
+    in_flight.beat.gen := request_gen;
+    in_flight.beat.resend := true;
+  end;
+
   -- replay read
   if replaying & !port_busy
      & (queue_count < READ_AHEAD_BEATS | FAULT = 6 & queue_count = READ_AHEAD_BEATS)
@@ -439,6 +558,7 @@ begin
     in_flight.beat.last := read_last;
     in_flight.beat.watched := false;
     in_flight.beat.gen := gen;
+    in_flight.beat.resend := false;
     if orphan then
       orphan := false;
       undefine orphan_seq;
@@ -467,7 +587,7 @@ begin
   -- A new beat 0 waits in the skid during a replay, so that its SRAM write
   -- cannot delay the first replay read by a further cycle.
   if !stamp.valid & skid_count > 0
-     & (skid[0].last | stored < SLOTS & (!replaying | FAULT = 7)) then
+     & (skid[0].last | stored < SLOTS & (!read_busy() | FAULT = 7)) then
     stamp.valid := true;
     stamp.beat := skid[0];
     stamp.beat.seq := seq_add(acked, stored + 1);
@@ -478,7 +598,7 @@ begin
   end;
 
   -- tl_tx
-  tl_ready := skid_count < 2 & !(replaying & !tl_last & FAULT != 1)
+  tl_ready := skid_count < 2 & !(read_busy() & !tl_last & FAULT != 1)
               & !(FAULT = 1 & replaying);
   tl_fire := tl_offer & tl_ready;
   if tl_after_beat0 & !tl_offer & watch = Timing then
@@ -493,6 +613,7 @@ begin
     new_beat.watched := pick = 1 & watch = Idle & !replaying & stored < SLOTS - 1
                         & (!tl_last | tl_after_beat0);
     new_beat.gen := false;
+    new_beat.resend := false;
     if new_beat.watched then
       watch := Timing;
       watch_age := 0;
@@ -509,7 +630,39 @@ begin
   -- ACK-retire stage, one cycle after phy_rx
   retired := 0;
   trigger := false;
-  if dlp_kind != KindNone then
+  repeat := false;
+  requested := false;
+  had_request := request != 0;
+  old_gen := request_gen;
+  if dlp_kind = KindSelective then
+    -- U is the registered count, before a commit in this cycle
+    distance := seq_dist(acked, dlp_number);
+    registered := stored;
+    if commit then
+      registered := stored - 1;
+    end;
+    assert distance >= 1 & distance <= registered + 1 "selective NAK outside the window";
+    if distance = registered + 1 then
+      retired := registered;
+      retire(retired);
+      if stored > 0 then
+        trigger := true;
+      end;
+    elsif remembered != 0 & dlp_number = remembered then
+      if left then
+        trigger := true;
+        repeat := true;
+      end;
+    else
+      -- has the replay read beat 0 of K yet
+      requested := !replaying | distance - 1 < read_offset
+                   | distance - 1 = read_offset & read_last & !orphan;
+      retired := distance - 1;
+      retire(retired);
+      remembered := dlp_number;
+      left := false;
+    end;
+  elsif dlp_kind != KindNone then
     retired := seq_dist(acked, dlp_number);
     assert retired <= stored "ACK/NAK outside the window";
     retire(retired);
@@ -519,14 +672,29 @@ begin
   end;
   if expire & retired = 0 & !replaying then
     trigger := true;
+    if requested then
+      requested := false;
+      remembered := 0;
+      left := false;
+    end;
+  end;
+  if requested then
+    request := dlp_number;
+    request_gen := !request_gen;
   end;
   if nak_armed then
     nak_armed := false;
   nak_allowed := true;
   stall := 0;
-    if dlp_kind = KindNak & trigger then
+    if (dlp_kind = KindNak | dlp_kind = KindSelective) & trigger then
       nak_watch := Timing;
       nak_gen := !gen;
+      nak_resend := false;
+    elsif requested then
+      nak_watch := Timing;
+      nak_gen := request_gen;
+      nak_resend := true;
+      nak_insert := replaying;
     else
       nak_watch := Idle;
       undefine nak_age;
@@ -536,19 +704,27 @@ begin
   end;
   if trigger then
     start_replay();
+    if !repeat then
+      remembered := 0;
+    end;
+    left := false;
+  end;
+  if had_request & (request = 0 | request_gen != old_gen)
+     & nak_watch = Timing & nak_resend & !nak_armed then
+    nak_watch := Excused;
   end;
 
   -- replay ends when all stored flits have entered the egress
   if replaying & !orphan & !read_last & read_offset >= stored
      & queue_count = 0 & !in_flight.valid
-     & !(egress_open & egress_source = FromBuffer) then
+     & !(egress_open & egress_source = FromBuffer) & resend_seq = 0 then
     replaying := false;
     undefine read_offset;
     undefine replay_limit;
     for i : Slot do
       assert !pending[i] "stored flit missed by the replay";
     end;
-    if nak_watch != Idle & !nak_armed then
+    if nak_watch != Idle & !nak_armed & !nak_resend then
       nak_watch := Idle;
       undefine nak_age;
     end;
@@ -563,13 +739,15 @@ begin
   dlp_kind := rx_kind;
   if rx_kind = KindNone then
     undefine dlp_number;
+  elsif rx_kind = KindSelective then
+    dlp_number := seq_add(base, rx_count + 1);
   else
     dlp_number := seq_add(base, rx_count);
   end;
-  if rx_kind = KindNak then
+  if rx_kind = KindNak | rx_kind = KindSelective then
     nak_allowed := false;
   end;
-  if rx_kind = KindNak & nak_watch = Idle then
+  if (rx_kind = KindNak | rx_kind = KindSelective) & nak_watch = Idle then
     nak_watch := Timing;
     nak_armed := true;
     nak_age := 0;
@@ -579,7 +757,7 @@ begin
     owed := true;
   end;
 
-  if nak_watch = Excused & !replaying & !nak_armed then
+  if nak_watch = Excused & !replaying & !nak_armed & !resend_busy() then
     nak_watch := Idle;
   end;
   if (replaying | stored = SLOTS) & watch = Timing then
@@ -587,7 +765,8 @@ begin
   end;
 
   -- cycle counts
-  if out_fire | !(replaying | merge.valid | output.valid | owed | egress_open | whole_waiting) then
+  if out_fire | !(read_busy() | merge.valid | output.valid | owed | egress_open | whole_waiting
+                  | queue_count > 0 | in_flight.valid) then
     stall := 0;
   elsif phy_ready then
     assert stall < STALL_LIMIT "egress stalls with work to do";
@@ -600,12 +779,35 @@ begin
   if watch != Timing then
     undefine watch_age;
   end;
-  if nak_watch = Timing then
+  if nak_watch = Timing & nak_resend & nak_insert then
+    assert nak_age < INSERT_LIMIT "selective NAK to resend over the limit";
+    nak_age := nak_age + 1;
+  elsif nak_watch = Timing & nak_resend then
+    assert nak_age < RESEND_LIMIT "selective NAK to resend over the limit";
+    nak_age := nak_age + 1;
+  elsif nak_watch = Timing then
     assert nak_age < NAK_LIMIT "NAK to replay over the limit";
     nak_age := nak_age + 1;
   end;
   if nak_watch = Idle then
     undefine nak_age;
+  end;
+
+  -- idle fields of the selective settings
+  if SELECTIVE = 1 then
+    if nak_watch != Timing then
+      undefine nak_age;
+    end;
+    if nak_watch = Idle then
+      undefine nak_gen;
+      nak_resend := false;
+    end;
+    if !nak_resend then
+      nak_insert := false;
+    end;
+    if !resend_busy() & !(nak_watch != Idle & nak_resend) then
+      request_gen := false;
+    end;
   end;
 end;
 end;
@@ -629,6 +831,7 @@ begin
   undefine watch_age;
   undefine nak_age;
   undefine nak_gen;
+  undefine resend_slot;
 
   tl_valid := false;
   tl_last := false;
@@ -659,5 +862,13 @@ begin
   nak_watch := Idle;
   nak_armed := false;
   nak_allowed := true;
+  nak_resend := false;
+  nak_insert := false;
+  remembered := 0;
+  left := false;
+  request := 0;
+  request_gen := false;
+  resend_seq := 0;
+  egress_resend := false;
   stall := 0;
 end;
