@@ -20,20 +20,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # Extraction drops the router's patches, so the stage is written before it and again after each repair
 save_stage 6_eco
 
-# Hold with scan_en free, setup and limits in functional mode, which the repairs then work in
+# Hold and limits with scan_en free, setup in functional mode. The scan_en tree's slews are seen only
+# with scan_en free, since a constant net carries none in the timer, and sign-off judges them in both modes.
 proc routed_state {} {
-  global func_sdc
-  set ::scan_en_free 1
-  unset_case_analysis [get_ports scan_en]
-  read_sdc $func_sdc
+  shift_paths_free
   extract_for_timing 6_eco
   set hold [sta::worst_slack -min]
-  set ::scan_en_free 0
-  read_sdc $func_sdc
-  extract_for_timing 6_eco
-  set setup [sta::worst_slack -max]
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   set violations [regexp -all {VIOLATED} $limits]
+  functional_mode
+  set setup [sta::worst_slack -max]
   puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins over their limits" $setup $hold $violations]
   return [expr {$setup < 0 || $hold < 0 || $violations > 0}]
 }
@@ -44,8 +40,11 @@ for {set round 1} {[routed_state] && $round <= 3} {incr round} {
   puts "repair round $round"
   remove_fillers
   global_route -start_incremental
+  shift_paths_free
   repair_design
+  functional_mode
   repair_timing -setup -setup_margin $setup_margin
+  shift_paths_free
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
