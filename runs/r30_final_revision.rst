@@ -73,3 +73,30 @@ repair used to upsize was left too weak. Limits and hold are now measured and
 repaired with ``scan_en`` free. The final revision's ECO then started from 242
 pins over their limits and ended with none at +11.9 ps (hold +6.7 ps); the base
 revision ended with none at +11.0 ps (hold +5.8 ps).
+
+r33: both revisions from one clean checkout
+-------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``a2de3aa`` built
+the base and the final revision and exited 0 after 3,602 s::
+
+    SIGNOFF PASS culantro_rpl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS culantro_rpl_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    FROZEN PASS: 8 macros at the same place and orientation, 56710 supply shapes on 2 nets equal
+
+=====================  ==============  ==============
+figure                 base            final
+=====================  ==============  ==============
+setup at SS            +22.3 ps        +25.4 ps
+hold at FF             +5.6 ps         +6.3 ps
+placed cells           44,561          44,497
+utilization            44.02%          44.30%
+IR drop                1.69%           1.68%
+SRAM lead at FF        48.6 ps         55.9 ps
+mutants                30/30, 19/20    30/30, 19/20
+=====================  ==============  ==============
+
+The placed cells fell from r29's 48,239 because the setup repair no longer
+works on ``scan_en`` paths: the final layout has 4,335 repair buffers against
+r29's 8,798 (``make cell-breakdown``) and 6,642 hold buffers. Not run: the
+release runs (``signoff run --release``) and the model check on these views.

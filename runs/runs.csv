@@ -33,3 +33,8 @@ r26,"RTL of fdbf009 (32,783 cells)",309.744x88.290,signoff,7.8,0.0,6.6,0,0,45947
 r27,"as r26",309.744x88.290,final+gds,10.4,0.0,7.1,0,0,48247,51.3,310,"M5 offset: drop estimate 13.2 and 12.5 mV against 20.8 and 16.7 with r26's cell powers; ECO -34.8 to +11.2 ps in three rounds","clean-clone make signoff (r28)"
 r28,"as r26, synthesized again",309.744x88.290,signoff,19.1,0.0,5.3,0,0,48239,51.3,2970,"make signoff on a clean clone with --record: SIGNOFF PASS; IR 1.67%; own checks pass but the clock check, which counted three unloaded driver pins","clock check leaves unloaded pins out; rerun passes, SRAM lead 49.3 ps"
 r29,"as r28",309.744x88.290,signoff,19.1,0.0,5.3,0,0,48239,51.3,2280,"make signoff on a clean clone of the documented commit, no flags: SIGNOFF PASS with record 19 of 19; X-check, scan, floorplan and clock checks pass; views written; exit 0; final DEF identical to r28's","none; base revision signed off"
+r30,"final revision, selective replay (32,834 cells)",309.744x88.290,final+gds,-21.2,-36.2,6.9,0,0,,44.3,,"frozen macros, grid and pins equal; port paths miss after the ECO (-11.0 ps), the setup repair stopped on scan_en paths","setup repair in functional mode (r31)"
+r30a,"as r30",309.744x88.290,eco,,,,,297 shorts,,,,"ECO setup margin 30 ps, five rounds: round 2 left 297 shorts and no extraction","not adopted"
+r31,"as r30",309.744x88.290,signoff,25.6,0.0,6.3,0,0,44501,44.3,,"setup repaired with scan_en at 0: ECO ends at +12.2 ps; sign-off fails only electrical (47 scan_en pins at 378 ps) and record","ECO repairs limits with scan_en free (r32)"
+r32,"as r30; base as r29",309.744x88.290,final+gds,11.9,0.0,6.7,0,0,44497,44.3,,"ECO ends with no pin over its limit on both revisions (final +11.9 ps, base +11.0 ps)","clean-clone make signoff of both (r33)"
+r33,"base fdbf009 and final a2de3aa",309.744x88.290,signoff,22.3,0.0,5.6,0,0,44561,44.0,3602,"make signoff on a clean clone with --record: SIGNOFF PASS on both revisions (final +25.4 ps, hold +6.3 ps, 44,497 cells, utilization 44.30%); all own checks and the frozen check pass; exit 0","release 1.0"

@@ -8,49 +8,62 @@ numbers, drops duplicates and bad flits, raises NAKs and delivers good,
 in-order flits to the transaction layer. It is one flat block in ASAP7 at
 1.0625 GHz (941 ps), with a register ring on its own 250 MHz clock.
 
-![Routed block](doc/layout.png)
+![Base revision, placed and routed](doc/layout.png)
 
-The picture is the routed base revision of run r28, drawn by
-`make route-picture` (`flow/picture.tcl`) and reduced to 800 pixels.
+The picture is the base revision routed by run r33, drawn by `flow/picture.tcl` with the wires,
+grid and fillers hidden, so the eight SRAMs (green), the four logic streets and the placed cells
+show; it is reduced to 800 pixels. The final revision's picture is `doc/layout_final.png`.
 
-**Base revision signed off.** `make signoff` on a clean checkout (run r29)
-rebuilt the block from the RTL to GDS, the whole sign-off run
-(`signoff run signoff/culantro_rpl.toml`) ended in SIGNOFF PASS with its
-figures within the record of `runs/signoff.csv` (written by run r28, whose
-layout r29 reproduces), the project's own checks (reset X-check, scan shift,
-floorplan, clocks) passed, the hand-off views were written, and the target
-exited 0. The final revision (selective replay) is not started.
+**Both revisions signed off.** `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+`a2de3aa` (run r33, 60 minutes) built the base and then the final revision from the RTL to GDS.
+Each ended in SIGNOFF PASS (`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), the
+project's own checks (reset X-check, scan shift, floorplan, clocks, and for the final revision the
+frozen macros and grid) passed, the hand-off views were written, and the target exited 0. The
+figures below are from that run; `runs/signoff.csv` holds its record. Release 1.0
+(`signoff run --release`) has not been run yet.
 
-The RTL of the base revision is frozen at commit `fdbf009`, with a core of
-309.744 by 88.290 um in a die of 311.904 by 92.070 um (44.02% utilization
-of the measured base netlist). The block is one flat level, so its own timing
-is its flat timing.
+The base RTL is frozen at commit `fdbf009`. The final revision is that RTL and testbench with the
+patches in `eco/final/` (selective replay), built by `make REVISION=final` in `build/final` inside
+the base's outline (core 309.744 by 88.290 um, die 311.904 by 92.070 um), pins, macros and grid.
 
 ## Targets and results
 
-Figures are from the sign-off run of r28 unless the row says otherwise; r29
-gave the same within the record's 2%. The netlist is proved equal to the RTL
-by sign-off's rtl and equiv checks.
+| target | limit | base | final | source |
+|---|---|---|---|---|
+| core clock, setup at SS | 941 ps | +22.3 ps | +25.4 ps | sign-off slack |
+| hold at FF | 0 | +5.6 ps | +6.3 ps | sign-off slack |
+| shift mode, setup at SS | 10 ns | +641 ps | +610 ps | sign-off slack |
+| TL transmit to PHY transmit | 5 cycles | 5 | 5 | bench `latency` |
+| NAK (and selective NAK) to first resent beat | 8 cycles | 6 | 6 | bench `nak`, `selective` |
+| transmit and receive rate | 2.0 cycles a flit | 2.000, 2.000 | 2.000, 2.000 | bench `workload` |
+| placed cells | about 48,000 (ceiling 96,000) | 44,561 | 44,497 | sign-off size |
+| utilization, base definition | 44% (final about 48%) | 44.02% | 44.30% | `make check-floorplan` |
+| SLVT share | 25% of cells | 1.97% | 2.07% | `make check-clocks` |
+| static IR drop | 3% a rail | 1.69% | 1.68% | sign-off ir |
+| SRAM clock lead at FF | 40 ps | 48.6 ps | 55.9 ps | `make check-clocks` |
+| port registers around the mean arrival | 47 ps | 21.6 ps | 17.9 ps | sign-off clocks |
+| clock insertion at SS | | 261 ps | 275 ps | sign-off clocks |
+| power | | 93.7 mW | 93.9 mW | sign-off power (SRAMs at 4 mW each) |
+| scan | 40 chains, at most 450 | 15,143 flops, shift passes | 15,212 flops, shift passes | `make scan-check` |
+| DRC, LVS | no new class of error | pass | pass | sign-off drc, lvs |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| coverage | 90% | 100% lines, 99.6% branches | 100% lines and branches | sign-off coverage |
+| frozen outline, pins, macros, grid | unchanged | | equal | sign-off frozen, `make check-frozen` |
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock | 941 ps | met: setup +19.1 ps at SS, hold +5.3 ps at FF | sign-off slack |
-| shift mode | 10 ns | met: setup +697 ps at SS | sign-off slack |
-| TL transmit to PHY transmit | 5 cycles | 5 | bench `latency` |
-| NAK to first replayed beat | 8 cycles | 6 | bench `nak` |
-| transmit rate | 2.0 cycles a flit | 2.000 | bench `workload` |
-| receive rate | 2.0 cycles a flit | 2.000 | bench `workload` |
-| ACK-retire loop | one cycle | met, +61 ps at SS | OpenSTA on the r28 sign-off extraction |
-| placed cells | about 48,000 (ceiling 96,000) | 48,239 | sign-off size |
-| utilization, base netlist | 44% | 44.02% | `make check-floorplan` |
-| SLVT share | 25% of cells | 12.2% | `make check-clocks` |
-| static IR drop | 3% a rail | 1.67% (VSS), 1.55% (VDD) | sign-off ir |
-| SRAM clock lead at FF | 40 ps | 49.3 ps at least (SRAM 3) | `make check-clocks` |
-| port registers around the mean arrival | 47 ps (5% of the period) | 21.1 ps at SS | sign-off clocks |
-| scan | 40 chains, at most 450 | 40 chains, 394 at most, shift passes | `make scan-check` on the final netlist |
-| DRC, LVS | no new class of error | pass | sign-off drc, lvs |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | sign-off coverage |
+## Open findings
+
+- One control mutant survives in each revision (ingress `head_last` stuck at 1): it keeps
+  `tl_tx_ready` high after a framing error during a replay, which the interface allows either way.
+- The testbench's own list of what it does not check is in [tb/README.rst](tb/README.rst),
+  sections "What is not checked" and "Open findings".
+- The ECO stage stops after three repair rounds without failing if a violation were left; sign-off
+  would catch it (r33 ended with none on both revisions).
+- The drc check samples 64 of 320 windows a draw.
+- The timing models leave out exceptions given with -through or -to, and `make check-models` finds
+  the base models of r29 outside its bounds at several ports (extraction differences and one
+  broken arc); the integration notes and a model rewrite are still to come, with release 1.0.
+- Cell counts: the final revision adds 69 flops and 51 synthesized cells, not the planned 8%; the
+  placed counts are as measured.
 
 ## Building
 
@@ -69,7 +82,8 @@ result and is never committed.
 | `make model` | the protocol models (not in CI) |
 | `make place`, `make route`, `make gds` | the layout flow by stage |
 | `make views` | hand-off views of the routed block: LEF, Liberty and SDC by mode and corner, netlist, SPEF, DEF, GDS |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off, the project's own checks and the views |
+| `make signoff` | both revisions, base first, from a clean checkout to GDS, then each one's whole sign-off, own checks and views |
+| `make REVISION=final TARGET` | any target for the final revision, in `build/final` (`make check-frozen` compares its macros and grid with the base's) |
 
 ## Documents
 
