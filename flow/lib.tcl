@@ -102,12 +102,33 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# A port that meets logic other than a buffer or an inverter gets a buffer of its own, kept through later repairs
+# Ports are isolated from the logic inside. An input that meets logic other than a buffer or an inverter gets
+# a buffer of its own. An output that is driven by such logic, or whose net also feeds cells inside the block,
+# gets a buffer that drives the port alone, so that the neighbour's load stays off the inner paths and the
+# timing model sees one driver and no inner load on the port's net (with an inner load, the late clock-to-output
+# arc of tl_rx_type[1], which shares its register with tl_rx_data[865], came out 375 ps above the block's own
+# figure). Both are kept through later repairs.
 proc buffer_logic_ports {} {
   set buffers {}
+  set outputs 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} {
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk ring_clk}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set isolate 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set isolate 1
+        }
+      }
+      if {$isolate} {
+        lappend buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+          -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_net]
+        incr outputs
+      }
       continue
     }
     set logic 0
@@ -124,7 +145,7 @@ proc buffer_logic_ports {} {
   if {[llength $buffers]} {
     set_dont_touch $buffers
   }
-  puts "ports: [llength $buffers] buffers added"
+  puts "ports: [llength $buffers] buffers added, $outputs of them on outputs"
 }
 
 # Routed parasitics from the platform's extraction rules, handed to the timer through SPEF
