@@ -51,7 +51,7 @@ include eco/final/final.mk
 LAYOUT_PLACE_TARGET ?= place-global
 LAYOUT_CHECK_TARGET ?= check-targets
 
-.PHONY: synth eq early bench model ci ci-revision signoff signoff-revision
+.PHONY: synth eq early bench model ci ci-revision signoff signoff-revision release
 
 synth: $(SYNTH_NETLIST)
 	@cat $(SYNTH_DIR)/excerpt.txt $(SYNTH_REPORT)
@@ -105,6 +105,17 @@ signoff:
 	$(MAKE) signoff-revision REVISION=final || status=1; \
 	exit $$status
 
+# Release: both revisions' sign-off, own checks and views, then the release bars on each configuration,
+# each in a folder of its own
+release:
+	status=0; \
+	$(MAKE) signoff || status=1; \
+	for config in signoff/culantro_rpl.toml signoff/culantro_rpl_final.toml; do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --release -j 8 --out build/release/$$name || status=1; \
+	done; \
+	exit $$status
+
 signoff-revision: $(RTL_FILES)
 	@$(call need,signoff)
 	$(MAKE) final
@@ -115,5 +126,7 @@ signoff-revision: $(RTL_FILES)
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clocks CLOCKS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen FROZEN_STAGE=final || status=1;) \
-	$(MAKE) -j 6 views || status=1; \
+	$(MAKE) -j 6 views-revision VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) check-pins test-check-pins || status=1; \
+	$(MAKE) check-models test-check-models || status=1; \
 	exit $$status

@@ -371,7 +371,8 @@ cell fails the step.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block to ``build/views``:
+``make views`` writes the views of both revisions from their routed databases, the base's to
+``build/views`` and the final's to ``build/final/views`` (``make views-revision`` writes one):
 
 =================================  ==============================================
 file                               content
@@ -382,16 +383,26 @@ file                               content
                                    TT and FF
 ``culantro_rpl_MODE_CORNER.sdc``   the mode's constraints as resolved on the
                                    routed block, port budgets in numbers
+``culantro_rpl.pins``              pin file: name, edge, layer and box of every
+                                   signal pin
 ``culantro_rpl.v``                 routed netlist
-``culantro_rpl.spef``              the flow's extraction (platform rules)
+``culantro_rpl.spef``              sign-off's extraction of the routed block
 ``culantro_rpl.def``, ``.gds``     the routed layout
 =================================  ==============================================
 
-Each model is written in a session of its own, with one corner's Liberty loaded, because with
-several corners loaded a fast model takes the slow delays. The models are written from the
-constraints less their ``set_driving_cell``, which the model would otherwise count into every input
-arc. The model leaves out path exceptions given with ``-through`` or ``-to``, such as the ring's
-crossing bounds, so it may be tighter there than the block.
+Each model is written in a session of its own, with one corner's Liberty and sign-off's extraction
+loaded, because with several corners loaded a fast model takes the slow delays. The models are
+written from the constraints less their ``set_driving_cell``, which the model would otherwise count
+into every input arc. The model leaves out path exceptions given with ``-through`` or ``-to``, such
+as the ring's crossing bounds, so it may be tighter there than the block. Under ``make signoff`` the
+extraction is the sign-off run's own; ``make views`` on its own runs sign-off's extraction alone
+(``--only parasitics``) into ``build/extraction``. What the top needs from these files, and how the
+models compare with the block, is in the integration notes (Integration, sections Timing models and
+Hand-off files).
+
+An output port whose net also feeds cells inside the block gets a buffer that drives the port
+alone, at global route, so that the neighbour's load stays off the inner paths; an input that meets
+logic gets a buffer of its own (``buffer_logic_ports`` in ``flow/lib.tcl``).
 
 Checks
 ------

@@ -32,8 +32,48 @@ proc need_file {path what} {
   return 1
 }
 
+# Each input is timed twice on the block: as sign-off times it, with the neighbour's driving cell on the pin's wire,
+# and as the model was written, with a ramp of the same slew at the pin and no driver. The second pass shows
+# whether a difference comes from the model or from how the pin's wire is timed (see the integration notes).
+proc run_sessions {sets pass} {
+  global out_dir
+  set waiting $sets
+  while {[llength $waiting]} {
+    set batch [lrange $waiting 0 [expr {$::env(MODELS_JOBS) - 1}]]
+    set waiting [lrange $waiting [llength $batch] end]
+    set sessions {}
+    foreach set $batch {
+      set ::env(MODELS_SET) $set
+      set ::env(MODELS_PASS) $pass
+      file delete $out_dir/$set.$pass
+      lappend sessions $set [open "|[info nameofexecutable] -no_init -threads $::env(MODELS_THREADS) -exit [info script] >& $out_dir/$set.$pass.log" w]
+    }
+    unset ::env(MODELS_SET) ::env(MODELS_PASS)
+    foreach {set pipe} $sessions {
+      catch {close $pipe}
+    }
+  }
+}
+
+# records of one session's file, or "" when it did not end its file
+proc read_records {path} {
+  if {![file isfile $path]} {
+    return ""
+  }
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {[lindex $lines end] ne "end"} {
+    return ""
+  }
+  return [lrange $lines 0 end-1]
+}
+
+proc format_figure {value} {
+  expr {$value eq "" ? "-" : [format %.2f $value]}
+}
+
 if {![info exists ::env(MODELS_SET)]} {
-  # One session per mode and corner, MODELS_JOBS side by side
   file mkdir $out_dir
   set sets $::env(MODELS_SETS)
   set inputs_ok [need_file $::env(MODELS_NETLIST) "routed netlist"]
@@ -48,46 +88,92 @@ if {![info exists ::env(MODELS_SET)]} {
     exit 1
   }
 
-  set waiting $sets
-  while {[llength $waiting]} {
-    set batch [lrange $waiting 0 [expr {$::env(MODELS_JOBS) - 1}]]
-    set waiting [lrange $waiting [llength $batch] end]
-    set sessions {}
-    foreach set $batch {
-      set ::env(MODELS_SET) $set
-      file delete $out_dir/$set.txt
-      lappend sessions $set [open "|[info nameofexecutable] -no_init -threads $::env(MODELS_THREADS) -exit [info script] >& $out_dir/$set.log" w]
-    }
-    unset ::env(MODELS_SET)
-    foreach {set pipe} $sessions {
-      catch {close $pipe}
-    }
-  }
+  run_sessions $sets driver
+  run_sessions $sets ramp
 
   foreach set $sets {
-    if {![file isfile $out_dir/$set.txt]} {
-      puts "FAIL $set: session wrote no table, see $out_dir/$set.log"
+    set records [read_records $out_dir/$set.driver]
+    set ramp_records [read_records $out_dir/$set.ramp]
+    if {$records eq "" || $ramp_records eq ""} {
+      puts "FAIL $set: a session stopped early or wrote nothing, see $out_dir/$set.driver.log and $set.ramp.log"
+      puts ""
       incr failures
       continue
     }
-    set file [open $out_dir/$set.txt]
-    set text [string trim [read $file]]
-    close $file
-    puts $text
-    puts ""
-    set ended 0
-    foreach line [split $text \n] {
-      if {[regexp {^(PASS|FAIL) } $line -> word]} {
-        set ended 1
-        if {$word eq "FAIL"} {
-          incr failures
+    set ramp [dict create]
+    foreach record $ramp_records {
+      lassign $record port kind edge block
+      dict set ramp "$port $kind $edge" $block
+    }
+    set head [lindex [lindex $records 0] 0]
+    set rows {}
+    set counts [dict create compared 0 explained 0 failed 0 wire 0]
+    set worst_wire 0.0
+    foreach record [lrange $records 1 end] {
+      lassign $record port direction kind edge clock model block cause
+      set ramp_block [expr {[dict exists $ramp "$port $kind $edge"] ? [dict get $ramp "$port $kind $edge"] : ""}]
+      set ramp_shown [format %9s -]
+      if {$model ne "" && $block ne ""} {
+        # pessimism of the model: positive where the model is safe
+        set difference [expr {$kind eq "min" ? $block - $model : $model - $block}]
+        set ok [expr {$difference >= -$optimistic_bound && $difference <= $pessimistic_bound}]
+        set shown [format %9.2f $difference]
+      } else {
+        set difference ""
+        set ok [expr {$model eq "" && $block eq "" && $cause eq ""}]
+        set shown [format %9s -]
+        if {$cause eq "" && !$ok} {
+          set cause [expr {$model eq "" ? "no model arc" : "no block path"}]
         }
       }
+      set ramp_ok 0
+      if {$direction eq "input" && $model ne "" && $ramp_block ne ""} {
+        set ramp_difference [expr {$model - $ramp_block}]
+        set ramp_ok [expr {$ramp_difference >= -$optimistic_bound && $ramp_difference <= $pessimistic_bound}]
+        set ramp_shown [format %9.2f $ramp_difference]
+      } elseif {$direction eq "input" && $block ne ""} {
+        set cause [expr {$cause eq "" ? "no figure on a ramp" : $cause}]
+      }
+      set note ""
+      if {!$ok && $cause in {exception sram}} {
+        dict incr counts explained
+        set note [dict get {exception "explained: set_max_delay, which the model leaves out" \
+          sram "explained: through an SRAM, typical view only"} $cause]
+      } elseif {!$ok && $cause eq "" && $direction eq "input" && $ramp_ok} {
+        # the model agrees with the block on a ramp at the pin: the difference is the pin's wire under a driver
+        dict incr counts explained
+        dict incr counts wire
+        set worst_wire [expr {min($worst_wire, $difference)}]
+        set note "explained: the pin's wire, timed under the neighbour's driver in the block and on a ramp in the model"
+      } elseif {!$ok} {
+        dict incr counts failed
+        set note "FAIL[expr {$cause ne "" ? ": $cause" : ""}]"
+      } elseif {$cause eq "sram"} {
+        set note "through an SRAM, typical view only"
+      }
+      if {$model eq "" && $block eq "" && $cause eq ""} {
+        set note "no arc, no path"
+      } else {
+        dict incr counts compared
+      }
+      lappend rows [format "%-20s %-7s %-9s %9s %9s %s %s  %s" $port "$kind [dict get {rise ^ fall v} $edge]" \
+        [expr {$clock eq "" ? "-" : $clock}] [format_figure $model] [format_figure $block] $shown $ramp_shown $note]
     }
-    if {!$ended} {
-      puts "FAIL $set: session stopped early, see $out_dir/$set.log"
+    puts [string map {"; " "\n"} $head]
+    puts "diff is the model's pessimism (model less block, block less model for the early output delay);\
+ it fails below -$optimistic_bound or above $pessimistic_bound ps"
+    puts "ramp diff: the same for an input, with the block timed on a ramp of the same slew at the pin, as the model was written"
+    puts [format "%-20s %-7s %-9s %9s %9s %9s %9s  %s" port kind clock model block diff "ramp diff" note]
+    puts [join $rows \n]
+    set verdict [expr {[dict get $counts failed] ? "FAIL" : "PASS"}]
+    if {$verdict eq "FAIL"} {
       incr failures
     }
+    puts [format "%s %s: %d figures compared, %d outside the bounds, of which %d explained (%d by the pin's wire,\
+ the largest optimism %.2f ps)" $verdict $set [dict get $counts compared] \
+      [expr {[dict get $counts failed] + [dict get $counts explained]}] [dict get $counts explained] \
+      [dict get $counts wire] [expr {-$worst_wire}]]
+    puts ""
   }
   puts "[expr {$failures ? "FAIL" : "PASS"}] models: [llength $sets] mode and corner sets, $failures failed"
   exit [expr {$failures ? 1 : 0}]
@@ -335,10 +421,10 @@ proc port_slew {port side edge} {
   get_property [get_ports $port] slew_${side}_$edge
 }
 
-# One mode at one corner
+# One mode at one corner, in one of the two passes
 set set $::env(MODELS_SET)
+set pass $::env(MODELS_PASS)
 lassign [split $set _] mode corner
-set out_file $out_dir/$set.txt
 set model_file $::env(MODELS_LIB_DIR)/culantro_rpl_$set.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -354,7 +440,68 @@ link_design culantro_rpl
 read_spef $::env(MODELS_SPEF_DIR)/$corner.spef
 set ::clock_tree_built 1
 set ::scan_en_free 0
+
+set file [open $::env(MODELS_SDC_$mode)]
+set sdc_text [read $file]
+close $file
+set check_ports [expr {$mode eq "shift" ? [concat $ports $scan_ports] : $ports}]
+
+if {$pass eq "ramp"} {
+  # The constraints less the neighbour's driver on the data inputs, which then get a ramp of the slew that the
+  # driver gave them in the first pass. The clocks keep their driver, so that both passes see the same tree.
+  if {![regexp -line {^set_driving_cell (.*) \[all_inputs\]\s*$} $sdc_text -> driver_args] ||
+      [regsub -all -line {^set_driving_cell .*$} $sdc_text {} ramp_text] != 1} {
+    error "$::env(MODELS_SDC_$mode) has no single set_driving_cell line on all inputs"
+  }
+  set ramp_sdc $out_dir/$set.ramp.sdc
+  set file [open $ramp_sdc w]
+  puts $file $ramp_text
+  close $file
+  read_sdc $ramp_sdc
+  set_clock_uncertainty 0 [all_clocks]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set_driving_cell {*}$driver_args [get_ports $clock_ports]
+  set slews [read_records $out_dir/$set.slews]
+  if {$slews eq ""} {
+    error "$out_dir/$set.slews is missing or unfinished"
+  }
+  foreach record $slews {
+    lassign $record port rise_min rise_max fall_min fall_max
+    foreach {edge side value} [list rise min $rise_min rise max $rise_max fall min $fall_min fall max $fall_max] {
+      set_input_transition -$edge -$side $value [get_ports $port]
+    }
+  }
+  set file [open $out_dir/$set.ramp w]
+  foreach record $slews {
+    set port [lindex $record 0]
+    foreach kind {setup hold} {
+      foreach edge {rise fall} {
+        puts $file [list $port $kind $edge [lindex [block_figure $port $kind $edge] 0]]
+      }
+    }
+  }
+  puts $file end
+  close $file
+  exit 0
+}
+
 read_sdc $::env(MODELS_SDC_$mode)
+# The block's hold margin at its ports, as sign-off times it (with the clock uncertainty), for the integration notes
+set margins {}
+foreach {side option} {inputs -from outputs -to} {
+  set objects [expr {$side eq "inputs" ? [all_inputs -no_clocks] : [all_outputs]}]
+  set path [lindex [find_timing_paths $option $objects -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "no hold path from or to the $side"
+  }
+  lappend margins [format "%s %.2f ps (%s to %s)" $side [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 # The model leaves the clock uncertainty to the top, so the block's figures are taken without it.
 set_clock_uncertainty 0 [all_clocks]
 
@@ -365,21 +512,22 @@ set templates [read_templates $model]
 
 # The model's delay arcs are nominal, and the top derates them as cell delays, so they are compared after the
 # mode's own cell derate. Its setup and hold constraints already hold the derated paths.
-set file [open $::env(MODELS_SDC_$mode)]
-set sdc_text [read $file]
-close $file
 set derate [dict create max 1.0 min 1.0]
 foreach {all side value} [regexp -all -inline -line {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([\d.]+)\s*$} $sdc_text] {
   dict set derate [expr {$side eq "late" ? "max" : "min"}] $value
 }
 
-set rows {}
-set counts [dict create compared 0 explained 0 failed 0]
-set check_ports [expr {$mode eq "shift" ? [concat $ports $scan_ports] : $ports}]
+# records: {port direction kind edge clock model block cause}
+set records {}
+set slews {}
 foreach port $check_ports {
   set direction [get_property [get_ports $port] direction]
   set arcs [pin_arcs $model $templates $port]
   set kinds [expr {$direction eq "input" ? {setup hold} : {max min}}]
+  if {$direction eq "input"} {
+    lappend slews [list $port [port_slew $port min rise] [port_slew $port max rise] [port_slew $port min fall] \
+      [port_slew $port max fall]]
+  }
   foreach kind $kinds {
     foreach edge {rise fall} {
       lassign [block_figure $port $kind $edge] block clock cause endpoint
@@ -403,52 +551,18 @@ foreach port $check_ports {
           set model_value [expr {$model_value * [dict get $derate $kind]}]
         }
       }
-      set label "$kind [dict get {rise ^ fall v} $edge]"
-      if {$model_value ne "" && $block ne ""} {
-        # pessimism of the model: positive where the model is safe
-        set difference [expr {$kind eq "min" ? $block - $model_value : $model_value - $block}]
-        set ok [expr {$difference >= -$optimistic_bound && $difference <= $pessimistic_bound}]
-        set shown [format %9.2f $difference]
-      } else {
-        set difference ""
-        set ok [expr {$model_value eq "" && $block eq "" && $cause eq ""}]
-        set shown [format %9s -]
-        if {$cause eq "" && !$ok} {
-          set cause [expr {$model_value eq "" ? "no model arc" : "no block path"}]
-        }
-      }
-      set note ""
-      if {!$ok && $cause in {exception sram}} {
-        dict incr counts explained
-        set note [dict get {exception "explained: set_max_delay, which the model leaves out" \
-          sram "explained: through an SRAM, typical view only"} $cause]
-      } elseif {!$ok} {
-        dict incr counts failed
-        set note "FAIL[expr {$cause ne "" ? ": $cause" : ""}]"
-      } elseif {$cause eq "sram"} {
-        set note "through an SRAM, typical view only"
-      }
-      if {$model_value eq "" && $block eq "" && $cause eq ""} {
-        set note "no arc, no path"
-      } else {
-        dict incr counts compared
-      }
-      lappend rows [format "%-20s %-7s %-9s %9s %9s %s  %s" $port $label [expr {$clock eq "" ? "-" : $clock}] \
-        [expr {$model_value eq "" ? "-" : [format %.2f $model_value]}] \
-        [expr {$block eq "" ? "-" : [format %.2f $block]}] $shown $note]
+      lappend records [list $port $direction $kind $edge $clock $model_value $block $cause]
     }
   }
 }
 
-set file [open $out_file w]
-puts $file "model check $mode $corner: [file tail $model_file] against the routed netlist with [file tail $::env(MODELS_SPEF_DIR)]/$corner.spef (ps)"
-puts $file "output delays of the model times the cell derate (late [dict get $derate max], early [dict get $derate min])"
-puts $file "diff is the model's pessimism (model less block, block less model for the early output delay);\
- it fails below -$optimistic_bound or above $pessimistic_bound"
-puts $file [format "%-20s %-7s %-9s %9s %9s %9s  %s" port kind clock model block diff note]
-puts $file [join $rows \n]
-set verdict [expr {[dict get $counts failed] ? "FAIL" : "PASS"}]
-puts $file [format "%s %s: %d figures compared, %d outside the bounds, of which %d explained" $verdict $set \
-  [dict get $counts compared] [expr {[dict get $counts failed] + [dict get $counts explained]}] \
-  [dict get $counts explained]]
+set file [open $out_dir/$set.slews w]
+puts $file [join [concat $slews end] \n]
+close $file
+set file [open $out_dir/$set.driver w]
+puts $file [list "model check $mode $corner: [file tail $model_file] against the routed netlist with\
+ [file tail $::env(MODELS_SPEF_DIR)]/$corner.spef (ps); output delays of the model times the cell derate\
+ (late [dict get $derate max], early [dict get $derate min]); worst hold slack at the ports with the clock\
+ uncertainty: [join $margins {, }]"]
+puts $file [join [concat $records end] \n]
 close $file

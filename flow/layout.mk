@@ -32,7 +32,7 @@ endef
 layout_stamp = $(call content_stamp,$(PNR) -version; sha256sum $(1))
 
 .PHONY: outline floorplan cut-demand place-global place cts global-route route fill eco final gds
-.PHONY: layout-picture route-picture check-floorplan test-check-floorplan check-targets ir-estimate views
+.PHONY: layout-picture route-picture check-floorplan test-check-floorplan check-targets ir-estimate views views-revision
 .PHONY: pin-file check-frozen test-check-frozen cell-breakdown test-cell-breakdown
 .PHONY: check-pins test-check-pins check-models test-check-models
 
@@ -299,19 +299,43 @@ test-check-models: flow/check_models.tcl tests/cases/model_arc_scaled.py
 # hand-off views: Liberty models and resolved SDC by mode and corner, LEF abstract, netlist, SPEF, DEF, GDS
 VIEWS_DIR := $(BUILD)/views
 VIEW_SETS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+VIEW_CORNERS := SS TT FF
+# The models are written from sign-off's extraction of the routed block: make signoff hands its own run's folder
+# over, and on its own the views target runs that extraction alone.
+VIEWS_SPEF_DIR ?= $(BUILD)/extraction/parasitics
+VIEWS_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SPEF_DIR)/$(corner).spef)
 
-views: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/culantro_rpl_$(set).lib) $(LAYOUT_BUILD)/final.gds \
-    $(LAYOUT_BUILD)/culantro_rpl.pins
+# both revisions; views-revision writes one
+views:
+	status=0; \
+	$(MAKE) views-revision REVISION=base || status=1; \
+	$(MAKE) views-revision REVISION=final || status=1; \
+	exit $$status
+
+views-revision: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/culantro_rpl_$(set).lib) $(LAYOUT_BUILD)/final.gds \
+    $(LAYOUT_BUILD)/culantro_rpl.pins $(VIEWS_SPEF)
 	test -s $(VIEWS_DIR)/culantro_rpl.lef
 	cp $(LAYOUT_BUILD)/final.v $(VIEWS_DIR)/culantro_rpl.v
-	cp $(LAYOUT_BUILD)/final.spef $(VIEWS_DIR)/culantro_rpl.spef
+	@# one set of extraction rules serves every corner, so the three files must be equal and one is handed off
+	for corner in $(VIEW_CORNERS); do \
+	  cmp -s $(VIEWS_SPEF_DIR)/SS.spef $(VIEWS_SPEF_DIR)/$$corner.spef \
+	    || { echo "$(VIEWS_SPEF_DIR)/$$corner.spef differs from SS.spef: hand off one SPEF a corner" >&2; exit 1; }; \
+	done
+	cp $(VIEWS_SPEF_DIR)/SS.spef $(VIEWS_DIR)/culantro_rpl.spef
 	cp $(LAYOUT_BUILD)/final.def $(VIEWS_DIR)/culantro_rpl.def
 	cp $(LAYOUT_BUILD)/final.gds $(VIEWS_DIR)/culantro_rpl.gds
 	cp $(LAYOUT_BUILD)/culantro_rpl.pins $(VIEWS_DIR)/culantro_rpl.pins
 	@ls $(VIEWS_DIR) | grep -v -e '\.log$$' -e '_model\.sdc$$'
 
-$(VIEWS_DIR)/culantro_rpl_%.lib: $(LAYOUT_BUILD)/final.odb flow/views.tcl
+# sign-off's extraction alone, in a folder of its own (a run empties its folder)
+$(BUILD)/extraction/%/SS.spef $(BUILD)/extraction/%/TT.spef $(BUILD)/extraction/%/FF.spef: $(LAYOUT_BUILD)/final.odb \
+    $(LAYOUT_BUILD)/final.gds
+	@$(call need,signoff)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 4 --out $(BUILD)/extraction
+
+$(VIEWS_DIR)/culantro_rpl_%.lib: $(LAYOUT_BUILD)/final.odb flow/views.tcl $(VIEWS_SPEF)
 	mkdir -p $(VIEWS_DIR)
 	$(LAYOUT_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_MODE=$(word 1,$(subst _, ,$*)) \
-	  VIEWS_CORNER=$(word 2,$(subst _, ,$*)) $(PNR) -threads 2 -exit flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
+	  VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_SPEF=$(abspath $(VIEWS_SPEF_DIR))/$(word 2,$(subst _, ,$*)).spef \
+	  $(PNR) -threads 2 -exit flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }

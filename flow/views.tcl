@@ -14,7 +14,8 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_corner_liberty $corner
 read_db $build/final.odb
-read_spef $build/final.spef
+# sign-off's extraction of this corner
+read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 set ::scan_en_free 0
 

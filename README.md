@@ -81,8 +81,10 @@ result and is never committed.
 | `make bench` | the testbench, every run |
 | `make model` | the protocol models (not in CI) |
 | `make place`, `make route`, `make gds` | the layout flow by stage |
-| `make views` | hand-off views of the routed block: LEF, Liberty and SDC by mode and corner, netlist, SPEF, DEF, GDS |
-| `make signoff` | both revisions, base first, from a clean checkout to GDS, then each one's whole sign-off, own checks and views |
+| `make views` | hand-off views of both revisions' routed blocks: LEF, pin file, Liberty and SDC by mode and corner, netlist, sign-off's SPEF, DEF, GDS |
+| `make check-pins`, `make check-models` | one revision's LEF against its pin file (and the final's pin file against the base's), and its timing models against the block |
+| `make signoff` | both revisions, base first, from a clean checkout to GDS, then each one's whole sign-off, own checks, views, pin and model checks |
+| `make release` | `make signoff`, then `signoff run --release` on both configurations (into `build/release`) |
 | `make REVISION=final TARGET` | any target for the final revision, in `build/final` (`make check-frozen` compares its macros and grid with the base's) |
 
 ## Documents
