@@ -35,8 +35,15 @@ proc routed_state {} {
 }
 
 # A repair moves only the cells it changes, and reroutes only their nets. Rerouted nets can break a limit
-# again, so up to three rounds run.
-for {set round 1} {[routed_state] && $round <= 3} {incr round} {
+# again, so rounds run until none is left, up to six (the r34 final revision needed five), and the stage fails
+# if a violation is still left after them.
+set rounds 6
+set clean 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {![routed_state]} {
+    set clean 1
+    break
+  }
   puts "repair round $round"
   remove_fillers
   global_route -start_incremental
@@ -53,4 +60,7 @@ for {set round 1} {[routed_state] && $round <= 3} {incr round} {
   global_connect
   detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
   save_stage 6_eco
+}
+if {!$clean && [routed_state]} {
+  error "the ECO left setup, hold or limit violations after $rounds rounds"
 }
