@@ -75,6 +75,8 @@ proc format_figure {value} {
 
 if {![info exists ::env(MODELS_SET)]} {
   file mkdir $out_dir
+  # The tables go to a file of their own: printed by the timer's shell, long output came out garbled in a log
+  set report [open $out_dir/report.txt w]
   set sets $::env(MODELS_SETS)
   set inputs_ok [need_file $::env(MODELS_NETLIST) "routed netlist"]
   foreach set $sets {
@@ -84,7 +86,9 @@ if {![info exists ::env(MODELS_SET)]} {
     set inputs_ok [expr {[need_file $::env(MODELS_SDC_$mode) "SDC of mode $mode"] && $inputs_ok}]
   }
   if {!$inputs_ok} {
-    puts "FAIL models: inputs missing"
+    puts $report "FAIL models: inputs missing"
+    close $report
+    puts "FAIL models: inputs missing, see $out_dir/report.txt"
     exit 1
   }
 
@@ -95,8 +99,8 @@ if {![info exists ::env(MODELS_SET)]} {
     set records [read_records $out_dir/$set.driver]
     set ramp_records [read_records $out_dir/$set.ramp]
     if {$records eq "" || $ramp_records eq ""} {
-      puts "FAIL $set: a session stopped early or wrote nothing, see $out_dir/$set.driver.log and $set.ramp.log"
-      puts ""
+      puts $report "FAIL $set: a session stopped early or wrote nothing, see $out_dir/$set.driver.log and $set.ramp.log"
+      puts $report ""
       incr failures
       continue
     }
@@ -159,23 +163,26 @@ if {![info exists ::env(MODELS_SET)]} {
       lappend rows [format "%-20s %-7s %-9s %9s %9s %s %s  %s" $port "$kind [dict get {rise ^ fall v} $edge]" \
         [expr {$clock eq "" ? "-" : $clock}] [format_figure $model] [format_figure $block] $shown $ramp_shown $note]
     }
-    puts [string map {"; " "\n"} $head]
-    puts "diff is the model's pessimism (model less block, block less model for the early output delay);\
+    puts $report [string map {"; " "\n"} $head]
+    puts $report "diff is the model's pessimism (model less block, block less model for the early output delay);\
  it fails below -$optimistic_bound or above $pessimistic_bound ps"
-    puts "ramp diff: the same for an input, with the block timed on a ramp of the same slew at the pin, as the model was written"
-    puts [format "%-20s %-7s %-9s %9s %9s %9s %9s  %s" port kind clock model block diff "ramp diff" note]
-    puts [join $rows \n]
+    puts $report "ramp diff: the same for an input, with the block timed on a ramp of the same slew at the pin, as the model was written"
+    puts $report [format "%-20s %-7s %-9s %9s %9s %9s %9s  %s" port kind clock model block diff "ramp diff" note]
+    puts $report [join $rows \n]
     set verdict [expr {[dict get $counts failed] ? "FAIL" : "PASS"}]
     if {$verdict eq "FAIL"} {
       incr failures
     }
-    puts [format "%s %s: %d figures compared, %d outside the bounds, of which %d explained (%d by the pin's wire,\
+    puts $report [format "%s %s: %d figures compared, %d outside the bounds, of which %d explained (%d by the pin's wire,\
  the largest optimism %.2f ps)" $verdict $set [dict get $counts compared] \
       [expr {[dict get $counts failed] + [dict get $counts explained]}] [dict get $counts explained] \
       [dict get $counts wire] [expr {-$worst_wire}]]
-    puts ""
+    puts $report ""
   }
-  puts "[expr {$failures ? "FAIL" : "PASS"}] models: [llength $sets] mode and corner sets, $failures failed"
+  set verdict "[expr {$failures ? "FAIL" : "PASS"}] models: [llength $sets] mode and corner sets, $failures failed"
+  puts $report $verdict
+  close $report
+  puts "$verdict, tables in $out_dir/report.txt"
   exit [expr {$failures ? 1 : 0}]
 }
 

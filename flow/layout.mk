@@ -277,13 +277,13 @@ models_run = MODELS_DIR=$(abspath $(1)) MODELS_LIB_DIR=$(abspath $(2)) MODELS_SE
     MODELS_NETLIST=$(abspath $(VIEWS_DIR)/culantro_rpl.v) MODELS_SPEF_DIR=$(abspath $(MODELS_SPEF_DIR)) \
     MODELS_SDC_func=$(abspath $(FUNC_SDC)) MODELS_SDC_shift=$(abspath $(SHIFT_SDC)) \
     MODELS_JOBS=$(MODELS_JOBS) MODELS_THREADS=$(MODELS_THREADS) $(OPENROAD) -no_init -threads 1 -exit flow/check_models.tcl
-models_tables = grep -v -E '^(OpenROAD|Features|This program|Components|\[INFO|\[WARNING)'
 
 check-models: flow/check_models.tcl
 	@mkdir -p $(MODELS_DIR)
+	@rm -f $(MODELS_DIR)/report.txt
 	@status=0; $(call models_run,$(MODELS_DIR),$(VIEWS_DIR),$(MODELS_SETS)) > $(MODELS_DIR)/check.log 2>&1 || status=$$?; \
-	    $(models_tables) $(MODELS_DIR)/check.log; \
-	    echo "check-models: exit $$status, log $(MODELS_DIR)/check.log"; \
+	    cat $(MODELS_DIR)/report.txt || status=1; \
+	    echo "check-models: exit $$status, tables in $(MODELS_DIR)/report.txt, log $(MODELS_DIR)/check.log"; \
 	    exit $$status
 
 # The bad input is the SS functional model with the late clock-to-output arc of phy_tx_data[0] at 0.9
@@ -293,7 +293,7 @@ test-check-models: flow/check_models.tcl tests/cases/model_arc_scaled.py
 	@if $(call models_run,$(MODELS_DIR)/cases,$(MODELS_DIR)/cases/models,func_SS) > $(MODELS_DIR)/cases/check.log 2>&1; then \
 	  echo "check-models passed a model with a scaled arc" >&2; exit 1; \
 	fi
-	@grep -E '^phy_tx_data\[0\] +max .*FAIL' $(MODELS_DIR)/cases/check.log | sed 's/^/arc_scaled: failed as expected: /' | grep . \
+	@grep -E '^phy_tx_data\[0\] +max .*FAIL' $(MODELS_DIR)/cases/report.txt | sed 's/^/arc_scaled: failed as expected: /' | grep . \
 	  || { echo "check-models failed, but not on the scaled arc" >&2; exit 1; }
 
 # hand-off views: Liberty models and resolved SDC by mode and corner, LEF abstract, netlist, SPEF, DEF, GDS
