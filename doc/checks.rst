@@ -220,3 +220,28 @@ The final stage of the flow removes nets that drive nothing (three full-adder
 carry outputs in run r27 whose loads repair had taken away). They get no wire
 and so no parasitics, and the check would otherwise count them as nets without
 an extraction.
+
+Pin file and timing model checks
+--------------------------------
+
+``make check-pins`` (``flow/check_pins.py``) reads the revision's LEF abstract and its pin file, and
+for the final revision also the base's pin file, and fails on any pin that is missing, added, on
+another edge or layer, or has a box that differs by more than 0.5 nm. ``make test-check-pins`` moves
+one pin in the pin file, puts one LEF pin on another layer and removes one LEF pin
+(``tests/cases/pins_*.sed``, ``lef_pin_*.sed``), and expects each to fail.
+
+``make check-models`` (``flow/check_models.tcl``) compares each revision's six Liberty models with
+the block's own timing on sign-off's extraction, at 31 ports of every interface (39 in shift, with
+the scan ports), both edges: setup and hold constraints at inputs, late and early clock-to-output
+delays at outputs. One session per mode and corner times the block as sign-off does; a second times
+each input again with a ramp of the same slew at the pin and no driver, as the model is written. A
+figure fails if the model is more than 5 ps optimistic or 28 ps pessimistic, unless its path is
+bounded by a ``set_max_delay`` or goes through an SRAM (which the model leaves out or estimates), or,
+for an input, the ramp session agrees within the same bounds, which shows that the difference is how
+the pin's wire is timed under the driver. Each such explanation is printed with its figure. A
+session that stops or writes no table fails the check. ``make test-check-models`` scales the late
+clock-to-output arc of ``phy_tx_data[0]`` by 0.9 (``tests/cases/model_arc_scaled.py``) and expects
+the check to fail on that arc.
+
+The check does not judge the ports it does not list, the models' power or area, or the model's
+``min_clock_tree_path`` and ``max_clock_tree_path`` against the clock check's insertion figures.

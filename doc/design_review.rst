@@ -313,3 +313,19 @@ Findings after sign-off
        ``phy_tx`` without a stall, and checks with no slack.
      - Bench ``phy_backpressure`` seeds 1 and 11 and ``timer`` (a block
        expiring one or three cycles early fails all three).
+   * - P3
+     - The timing model's late clock-to-output arc of ``tl_rx_type[1]`` read
+       375 ps above the block (r33 base, SS): the port shared its register
+       with ``tl_rx_data[865]`` and hung on that port's net.
+     - medium
+     - Every output driven by logic or feeding inner cells gets a buffer that
+       drives the port alone; views are written from sign-off's extraction.
+     - ``make check-models`` on each revision's views (run r34, and in
+       ``make signoff``); ``make test-check-models`` fails on a scaled arc.
+   * - P4
+     - The ECO stage ended after three rounds with one pin 30 ps over its slew
+       limit and did not fail (final revision, r34).
+     - medium
+     - Rounds run until nothing is left, up to six, and the stage fails if a
+       violation remains.
+     - Run r34 (five rounds on the final revision) and sign-off electrical.

@@ -330,9 +330,10 @@ with no marker (run r26).
 three passes while markers remain (fillers can break spacing beside wires), and writes the stage
 before extraction, which drops the router's patches. Then it extracts, reads hold with ``scan_en``
 free and setup and the slew and capacitance limits in functional mode. While any of them fails, up
-to three rounds remove the fillers, open an incremental global route, run ``repair_design`` and
+to six rounds remove the fillers, open an incremental global route, run ``repair_design`` and
 ``repair_timing`` (setup margin 10 ps), legalize, close the incremental route, route in detail, fill
-again and write the stage.
+again and write the stage; a violation left after the sixth fails the stage (three rounds until run
+r34, which ended one over the limit without failing).
 ``flow/final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` and the routed timing reports.
 
 Results (run r28; the router's own extraction, slow corner for setup and fast for hold, functional
