@@ -271,11 +271,10 @@ What the comparison shows, and what the top should do about it:
   ``ring_rst_n`` below. Pessimism costs the top margin only.
 * The final revision's shift models give ``ring_rst_n`` the functional setup requirement (674.4 ps
   at SS, to the ring node's snapshot shadow register), while the block in shift mode reads 599.7 ps
-  (to ``ring_timer_limit``): the model keeps a path that the shift mode's ``scan_en`` case analysis
-  disables in the block. The model is 75 ps pessimistic there, beyond the check's 28 ps bound, so
+  (to ``ring_timer_limit``): the model appears to keep a path that the shift mode's ``scan_en`` case
+  analysis disables in the block (not traced inside the model writer). The model is 75 ps pessimistic there, beyond the check's 28 ps bound, so
   the check fails. It costs the top 75 ps of a 10 ns shift cycle and hides nothing; it is listed as
-  open. The base's shift models do not show it, because there the functional path is not the
-  longest.
+  open. In the base the shift models agree with the block at ``ring_rst_n`` within 11.1 ps.
 * Under the neighbour's driver, inputs with a long wire from the pin to their first cell have a hold
   constraint in the model below the block's: in the base up to 13.95 ps (``phy_rx_data[0]``, also
   ``phy_rx_data[1023]``, ``phy_rx_valid`` and ``tl_tx_data[0]``), in the final up to 51.0 ps at SS

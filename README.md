@@ -10,17 +10,23 @@ in-order flits to the transaction layer. It is one flat block in ASAP7 at
 
 ![Base revision, placed and routed](doc/layout.png)
 
-The picture is the base revision routed by run r33, drawn by `flow/picture.tcl` with the wires,
+The picture is the base revision routed by run r35, drawn by `flow/picture.tcl` with the wires,
 grid and fillers hidden, so the eight SRAMs (green), the four logic streets and the placed cells
 show; it is reduced to 800 pixels. The final revision's picture is `doc/layout_final.png`.
 
-**Both revisions signed off.** `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-`a2de3aa` (run r33, 60 minutes) built the base and then the final revision from the RTL to GDS.
-Each ended in SIGNOFF PASS (`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), the
-project's own checks (reset X-check, scan shift, floorplan, clocks, and for the final revision the
-frozen macros and grid) passed, the hand-off views were written, and the target exited 0. The
-figures below are from that run; `runs/signoff.csv` holds its record. Release 1.0
-(`signoff run --release`) has not been run yet.
+**Release 1.0 run (r35): sign-off and release bars passed, one own check fails.**
+`make release SIGNOFF_FLAGS=--record` on a clean clone of commit `d25c81a` (run r35, 12,228 s with
+a CI test run beside it) built the base and then the final revision from the RTL to GDS. Each ended in SIGNOFF PASS (`signoff/culantro_rpl.toml`,
+`signoff/culantro_rpl_final.toml`), and then `signoff run --release` passed on both configurations
+with nothing open. The project's own checks passed on both revisions (reset X-check, scan shift,
+floorplan, clocks, pin file, for the final revision the frozen macros and grid), except the timing
+model check on the final revision: its shift models are 75 ps pessimistic at `ring_rst_n`, beyond
+the check's 28 ps bound (see Open findings), so `make release` failed (exit 2). Release 1.0 is therefore
+not declared complete: the sign-off and the base revision's hand-off are, the final revision's shift
+models are not. The figures below are from that run; `runs/signoff.csv` holds its record, and the
+run record (runs, section r35) its closing lines. What the top level needs to place the block, and the
+list of hand-off files of each revision with the target that writes them, are in
+[Integration](doc/integration.rst).
 
 The base RTL is frozen at commit `fdbf009`. The final revision is that RTL and testbench with the
 patches in `eco/final/` (selective replay), built by `make REVISION=final` in `build/final` inside
@@ -30,40 +36,61 @@ the base's outline (core 309.744 by 88.290 um, die 311.904 by 92.070 um), pins, 
 
 | target | limit | base | final | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps | +22.3 ps | +25.4 ps | sign-off slack |
-| hold at FF | 0 | +5.6 ps | +6.3 ps | sign-off slack |
-| shift mode, setup at SS | 10 ns | +641 ps | +610 ps | sign-off slack |
+| core clock, setup at SS | 941 ps | +26.1 ps | +23.1 ps | sign-off slack |
+| hold at FF | 0 | +5.8 ps | +6.3 ps | sign-off slack |
+| shift mode, setup at SS | 10 ns | +644 ps | +605 ps | sign-off slack |
 | TL transmit to PHY transmit | 5 cycles | 5 | 5 | bench `latency` |
 | NAK (and selective NAK) to first resent beat | 8 cycles | 6 | 6 | bench `nak`, `selective` |
 | transmit and receive rate | 2.0 cycles a flit | 2.000, 2.000 | 2.000, 2.000 | bench `workload` |
-| placed cells | about 48,000 (ceiling 96,000) | 44,561 | 44,497 | sign-off size |
+| placed cells | about 48,000 (ceiling 96,000) | 44,586 | 44,654 | sign-off size |
 | utilization, base definition | 44% (final about 48%) | 44.02% | 44.30% | `make check-floorplan` |
-| SLVT share | 25% of cells | 1.97% | 2.07% | `make check-clocks` |
-| static IR drop | 3% a rail | 1.69% | 1.68% | sign-off ir |
-| SRAM clock lead at FF | 40 ps | 48.6 ps | 55.9 ps | `make check-clocks` |
-| port registers around the mean arrival | 47 ps | 21.6 ps | 17.9 ps | sign-off clocks |
-| clock insertion at SS | | 261 ps | 275 ps | sign-off clocks |
-| power | | 93.7 mW | 93.9 mW | sign-off power (SRAMs at 4 mW each) |
+| SLVT share | 25% of cells | 1.96% | 2.06% | `make check-clocks` |
+| static IR drop | 3% a rail | 1.68% | 1.68% | sign-off ir |
+| SRAM clock lead at FF | 40 ps | 49.2 ps | 55.8 ps | `make check-clocks` |
+| port registers around the mean arrival | 47 ps | 22.2 ps | 18.6 ps | sign-off clocks |
+| clock insertion at SS | | 260 ps | 275 ps | sign-off clocks |
+| power | | 93.8 mW | 93.9 mW | sign-off power (SRAMs at 4 mW each) |
 | scan | 40 chains, at most 450 | 15,143 flops, shift passes | 15,212 flops, shift passes | `make scan-check` |
 | DRC, LVS | no new class of error | pass | pass | sign-off drc, lvs |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% | 100% lines, 99.6% branches | 100% lines and branches | sign-off coverage |
+| pins, LEF against pin file | equal | 4,235 equal | 4,235 equal, and equal to the base's | `make check-pins` |
+| timing models against the block | 5 ps optimistic, 28 pessimistic | 6 sets pass | 3 func sets pass, 3 shift sets fail | `make check-models` |
 | frozen outline, pins, macros, grid | unchanged | | equal | sign-off frozen, `make check-frozen` |
 
 ## Open findings
 
+Nothing that a check judges is open: both configurations pass `signoff run --release`, and
+`signoff/pending` does not exist. These are the weaknesses that remain, each with its figure and
+cause:
+
+- The final revision's shift models give `ring_rst_n` the functional setup requirement (674.4 ps
+  at SS against the block's 599.7 ps in shift mode): the model appears to keep a path that the
+  shift mode's `scan_en` case analysis disables in the block. `make check-models` fails on it (75 ps pessimistic,
+  bound 28 ps). It costs a top 75 ps of a 10 ns shift cycle and hides nothing, but the check is not
+  passed and the final revision's hand-off is not complete.
+- Timing models at inputs with a long pin wire: under the neighbour's BUFx2 the block's hold
+  requirement is above the model's by up to 14.0 ps in the base and 51.0 ps in the final
+  (`phy_rx_data[0]`, whose pin drives 29 fF of wire to a hold buffer in the final layout), because
+  the model treats the pin as a capacitance and a ramp while sign-off's timer folds the wire into
+  the driver. On a ramp the two agree within 1.4 ps, which is how the check tells this cause from a
+  model error. A top that uses the models keeps that much hold margin at those inputs or times hold
+  flat (Integration, section Timing models). A pin buffer next to each long-wired input would remove
+  it; the layout does not place one.
+- The models leave out exceptions given with -through or -to (the ring's crossing bounds stay
+  inside the block), and paths through an SRAM rest on its typical-only view: figures there are
+  estimates at SS and FF.
+- The resolved constraints in the views keep reference pins inside the block; a top that reads
+  the models uses the port budgets against its own clock arrival instead.
 - One control mutant survives in each revision (ingress `head_last` stuck at 1): it keeps
   `tl_tx_ready` high after a framing error during a replay, which the interface allows either way.
 - The testbench's own list of what it does not check is in [tb/README.rst](tb/README.rst),
   sections "What is not checked" and "Open findings".
-- The ECO stage stops after three repair rounds without failing if a violation were left; sign-off
-  would catch it (r33 ended with none on both revisions).
 - The drc check samples 64 of 320 windows a draw.
-- The timing models leave out exceptions given with -through or -to, and `make check-models` finds
-  the base models of r29 outside its bounds at several ports (extraction differences and one
-  broken arc); the integration notes and a model rewrite are still to come, with release 1.0.
-- Cell counts: the final revision adds 69 flops and 51 synthesized cells, not the planned 8%; the
-  placed counts are as measured.
+- The ECO converges in three to five rounds; on the final revision a round that cleared a slew
+  limit cost setup, which the next round restored (run r34).
+- Cell counts: the final revision adds 69 flops and about 51 synthesized cells, not the planned 8%;
+  placed cells are about 44,600 against the estimate of 48,000, as measured.
 
 ## Building
 
