@@ -428,6 +428,55 @@ proc port_slew {port side edge} {
   get_property [get_ports $port] slew_${side}_$edge
 }
 
+# In shift mode the SDC holds scan_en at 1. The timer then disables the clock gates' unconditional CLK to GCLK arc,
+# since the conditional arc that SE = 1 selects has only a falling edge in the cell's Liberty, and every register
+# behind a clock gate loses its clock: the datapath ports and the first and last flops of some chains show no path
+# at all. Sign-off times those registers, and the model has their arcs. So the block is timed with the constant on
+# every leaf of the scan-enable tree but the clock gates' SE pins, which is what the gates do in shift (they are
+# open), and scan_en itself starts no path, as with the constant on the port.
+proc free_clock_gates {} {
+  set port [get_ports scan_en]
+  # the timer's logic values are set once it has timed the design
+  with_output_to_variable ignored {report_tns}
+  set leaves {}
+  # in the flat netlist the port's net has its name
+  set nets [list [get_nets scan_en]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } else {
+        lappend leaves $pin
+      }
+    }
+  }
+  set gates 0
+  set held {}
+  foreach pin $leaves {
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value ni {0 1}} {
+      error "scan-enable leaf [get_full_name $pin] has the value $value under the mode's case analysis"
+    }
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr gates
+    } else {
+      lappend held $pin $value
+    }
+  }
+  if {![llength $held]} {
+    error "no scan-enable leaf found behind the port scan_en"
+  }
+  unset_case_analysis $port
+  foreach {pin value} $held {
+    set_case_analysis $value $pin
+  }
+  set_false_path -from $port
+  puts "scan enable: constant moved from the port to [expr {[llength $held] / 2}] leaf pins, $gates clock gates left open"
+}
+
 # One mode at one corner, in one of the two passes
 set set $::env(MODELS_SET)
 set pass $::env(MODELS_PASS)
@@ -465,6 +514,9 @@ if {$pass eq "ramp"} {
   puts $file $ramp_text
   close $file
   read_sdc $ramp_sdc
+  if {$mode eq "shift"} {
+    free_clock_gates
+  }
   set_clock_uncertainty 0 [all_clocks]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -498,6 +550,9 @@ if {$pass eq "ramp"} {
 }
 
 read_sdc $::env(MODELS_SDC_$mode)
+if {$mode eq "shift"} {
+  free_clock_gates
+}
 # The block's hold margin at its ports, as sign-off times it (with the clock uncertainty), for the integration notes
 set margins {}
 foreach {side option} {inputs -from outputs -to} {
@@ -539,8 +594,26 @@ foreach port $check_ports {
     foreach edge {rise fall} {
       lassign [block_figure $port $kind $edge] block clock cause endpoint
       set model_value ""
+      set clock_port ""
       if {$clock ne ""} {
         set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+      } else {
+        # No path in the block: the model is still read, so that an arc it has there fails the check as
+        # "no block path" instead of passing unseen
+        set type [dict get {setup setup_rising hold hold_rising max rising_edge min rising_edge} $kind]
+        foreach arc $arcs {
+          if {[lindex $arc 1] eq $type} {
+            set clock_port [lindex $arc 0]
+            foreach candidate [all_clocks] {
+              if {[get_full_name [lindex [get_property $candidate sources] 0]] eq $clock_port} {
+                set clock [get_name $candidate]
+              }
+            }
+            break
+          }
+        }
+      }
+      if {$clock_port ne ""} {
         # Setup and the early output see the early clock, hold and the late output the late one
         set clock_side [expr {$kind in {setup min} ? "min" : "max"}]
         set point [dict create related_pin_transition [port_slew $clock_port $clock_side rise] \

@@ -286,15 +286,20 @@ check-models: flow/check_models.tcl
 	    echo "check-models: exit $$status, tables in $(MODELS_DIR)/report.txt, log $(MODELS_DIR)/check.log"; \
 	    exit $$status
 
-# The bad input is the SS functional model with the late clock-to-output arc of phy_tx_data[0] at 0.9
-test-check-models: flow/check_models.tcl tests/cases/model_arc_scaled.py
+# The bad inputs: the SS functional model with the late clock-to-output arc of phy_tx_data[0] at 0.9, and the SS
+# shift model without the arcs of tl_tx_data[0], a port whose registers sit behind a clock gate
+test-check-models: flow/check_models.tcl tests/cases/model_arc_scaled.py tests/cases/model_arc_dropped.py
 	@mkdir -p $(MODELS_DIR)/cases/models
 	python3 tests/cases/model_arc_scaled.py $(VIEWS_DIR)/culantro_rpl_func_SS.lib $(MODELS_DIR)/cases/models/culantro_rpl_func_SS.lib
-	@if $(call models_run,$(MODELS_DIR)/cases,$(MODELS_DIR)/cases/models,func_SS) > $(MODELS_DIR)/cases/check.log 2>&1; then \
-	  echo "check-models passed a model with a scaled arc" >&2; exit 1; \
+	python3 tests/cases/model_arc_dropped.py $(VIEWS_DIR)/culantro_rpl_shift_SS.lib $(MODELS_DIR)/cases/models/culantro_rpl_shift_SS.lib
+	@if $(call models_run,$(MODELS_DIR)/cases,$(MODELS_DIR)/cases/models,func_SS shift_SS) > $(MODELS_DIR)/cases/check.log 2>&1; then \
+	  echo "check-models passed models with a scaled and a dropped arc" >&2; exit 1; \
 	fi
 	@grep -E '^phy_tx_data\[0\] +max .*FAIL' $(MODELS_DIR)/cases/report.txt | sed 's/^/arc_scaled: failed as expected: /' | grep . \
 	  || { echo "check-models failed, but not on the scaled arc" >&2; exit 1; }
+	@grep -E '^tl_tx_data\[0\] +(setup|hold) .*FAIL: no model arc' $(MODELS_DIR)/cases/report.txt \
+	  | sed 's/^/arc_dropped: failed as expected: /' | grep . \
+	  || { echo "check-models failed, but not on the dropped arc" >&2; exit 1; }
 
 # hand-off views: Liberty models and resolved SDC by mode and corner, LEF abstract, netlist, SPEF, DEF, GDS
 VIEWS_DIR := $(BUILD)/views
