@@ -431,50 +431,49 @@ proc port_slew {port side edge} {
 # In shift mode the SDC holds scan_en at 1. The timer then disables the clock gates' unconditional CLK to GCLK arc,
 # since the conditional arc that SE = 1 selects has only a falling edge in the cell's Liberty, and every register
 # behind a clock gate loses its clock: the datapath ports and the first and last flops of some chains show no path
-# at all. Sign-off times those registers, and the model has their arcs. So the block is timed with the constant on
-# every leaf of the scan-enable tree but the clock gates' SE pins, which is what the gates do in shift (they are
-# open), and scan_en itself starts no path, as with the constant on the port.
-proc free_clock_gates {} {
-  set port [get_ports scan_en]
-  # the timer's logic values are set once it has timed the design
-  with_output_to_variable ignored {report_tns}
+# at all, and the SDC's mean-arrival reference registers are chosen among the others. Sign-off times those
+# registers, and the model has their arcs. So in shift mode the block is timed with the constant on every leaf of
+# the scan-enable tree but the clock gates' SE pins, which is what the gates do in shift (they are open), set before
+# the SDC is read, and the SDC's own case analysis on the port is left out; scan_en itself starts no path, as with
+# the constant on the port. Returns the SDC text to read.
+proc hold_scan_enable_at_leaves {sdc_text} {
+  if {[regsub -all -line {^set_case_analysis 1 \[get_ports scan_en\]\s*$} $sdc_text {} text] != 1} {
+    error "the shift SDC has no single 'set_case_analysis 1 \[get_ports scan_en\]' line"
+  }
+  # leaves of the buffer tree, each with the value that scan_en = 1 gives it
   set leaves {}
-  # in the flat netlist the port's net has its name
-  set nets [list [get_nets scan_en]]
+  set nets [list [get_nets scan_en] 1]
   while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+    lassign $nets net value
+    set nets [lrange $nets 2 end]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
-      if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
-        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]] $value
+      } elseif {[regexp {^INV} $master]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]] [expr {!$value}]
       } else {
-        lappend leaves $pin
+        lappend leaves $pin $value
       }
     }
   }
   set gates 0
-  set held {}
-  foreach pin $leaves {
-    set value [sta::pin_sim_logic_value $pin]
-    if {$value ni {0 1}} {
-      error "scan-enable leaf [get_full_name $pin] has the value $value under the mode's case analysis"
-    }
+  set held 0
+  foreach {pin value} $leaves {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
       incr gates
     } else {
-      lappend held $pin $value
+      set_case_analysis $value $pin
+      incr held
     }
   }
-  if {![llength $held]} {
-    error "no scan-enable leaf found behind the port scan_en"
+  if {!$held || !$gates} {
+    error "scan-enable tree: $held leaf pins held and $gates clock gates found"
   }
-  unset_case_analysis $port
-  foreach {pin value} $held {
-    set_case_analysis $value $pin
-  }
-  set_false_path -from $port
-  puts "scan enable: constant moved from the port to [expr {[llength $held] / 2}] leaf pins, $gates clock gates left open"
+  set_false_path -from [get_ports scan_en]
+  puts "scan enable: held at $held leaf pins instead of the port, $gates clock gates left open"
+  return $text
 }
 
 # One mode at one corner, in one of the two passes
@@ -509,14 +508,14 @@ if {$pass eq "ramp"} {
       [regsub -all -line {^set_driving_cell .*$} $sdc_text {} ramp_text] != 1} {
     error "$::env(MODELS_SDC_$mode) has no single set_driving_cell line on all inputs"
   }
+  if {$mode eq "shift"} {
+    set ramp_text [hold_scan_enable_at_leaves $ramp_text]
+  }
   set ramp_sdc $out_dir/$set.ramp.sdc
   set file [open $ramp_sdc w]
   puts $file $ramp_text
   close $file
   read_sdc $ramp_sdc
-  if {$mode eq "shift"} {
-    free_clock_gates
-  }
   set_clock_uncertainty 0 [all_clocks]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -549,9 +548,14 @@ if {$pass eq "ramp"} {
   exit 0
 }
 
-read_sdc $::env(MODELS_SDC_$mode)
 if {$mode eq "shift"} {
-  free_clock_gates
+  set driver_sdc $out_dir/$set.driver.sdc
+  set file [open $driver_sdc w]
+  puts $file [hold_scan_enable_at_leaves $sdc_text]
+  close $file
+  read_sdc $driver_sdc
+} else {
+  read_sdc $::env(MODELS_SDC_$mode)
 }
 # The block's hold margin at its ports, as sign-off times it (with the clock uncertainty), for the integration notes
 set margins {}
