@@ -239,9 +239,27 @@ figure fails if the model is more than 5 ps optimistic or 28 ps pessimistic, unl
 bounded by a ``set_max_delay`` or goes through an SRAM (which the model leaves out or estimates), or,
 for an input, the ramp session agrees within the same bounds, which shows that the difference is how
 the pin's wire is timed under the driver. Each such explanation is printed with its figure. A
-session that stops or writes no table fails the check. ``make test-check-models`` scales the late
-clock-to-output arc of ``phy_tx_data[0]`` by 0.9 (``tests/cases/model_arc_scaled.py``) and expects
-the check to fail on that arc.
+session that stops or writes no table fails the check, and so does a figure that only one side has:
+a model arc where the block times no path ("no block path") or a block path without a model arc ("no
+model arc").
+
+In shift mode the constraints hold ``scan_en`` at 1 by case analysis on the port. OpenSTA then
+disables the clock gates' unconditional clock arc, because the conditional arc that SE = 1 selects
+has only a falling edge in the gate's Liberty, and every register behind a gate loses its clock:
+the datapath ports and the ends of two chains had no path at all, and the final revision's
+``ring_rst_n`` was compared with a block that missed its path to the ring node's shadow registers,
+which sign-off times (run r35). In shift mode the check therefore holds ``scan_en`` at the leaves
+of its buffer tree, each at the value the tree gives it, except the gates' SE pins, which are left
+open as the gates are in shift; the port's own case analysis is left out, ``scan_en`` starts no path,
+and all of this is set before the SDC is read, so that its mean-arrival reference registers are
+chosen with every register clocked. Its hold slack at the ports then equals sign-off's (5.8 ps at FF
+on the r35 base, in both modes).
+
+``make test-check-models`` gives the check two bad models in one run: the SS functional model with
+the late clock-to-output arc of ``phy_tx_data[0]`` scaled by 0.9 (``tests/cases/model_arc_scaled.py``),
+and the SS shift model without the arcs of ``tl_tx_data[0]``, a port whose registers sit behind a
+clock gate (``tests/cases/model_arc_dropped.py``). It expects the check to fail on each of them; the
+check before the change above passed the second.
 
 The check does not judge the ports it does not list, the models' power or area, or the model's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` against the clock check's insertion figures.

@@ -329,3 +329,18 @@ Findings after sign-off
      - Rounds run until nothing is left, up to six, and the stage fails if a
        violation remains.
      - Run r34 (five rounds on the final revision) and sign-off electrical.
+   * - P5
+     - The model check failed the final revision's shift models at
+       ``ring_rst_n`` as 75 ps pessimistic (r35), and passed eleven ports per
+       shift set as "no arc, no path" without reading the model. Its shift
+       reference lost every register behind a clock gate: with ``scan_en``
+       held at 1 on the port, OpenSTA passes no rising edge through the
+       gates, while sign-off times those registers and the models have their
+       arcs.
+     - medium
+     - In shift mode the check holds ``scan_en`` at the leaves of its tree
+       other than the gates' SE pins, before the SDC is read; a figure that
+       only the model or only the block has fails.
+     - ``make test-check-models`` (a shift model without ``tl_tx_data[0]``'s
+       arcs fails; the old check passed it); ``make check-models`` on the
+       r35 views and in run r37.
