@@ -5,11 +5,10 @@ Culantro-RPL is one flat hard block of 311.904 by 92.070 um, and a root complex 
 it, one per x16 root port. Every flit port sits on the south edge; the ring, reset and scan ports sit
 on the west edge; the supply pins are on M9 over the whole block. This page gives what the top level
 needs to place the copies, feed them, clock them and close timing to them. Unless a line says
-otherwise, every figure comes from the release run r35 (``make release``: ``make signoff`` on a clean
-clone of commit ``d25c81a``, then ``signoff run --release`` on both configurations; see the run
-record, section r35), and where the two revisions differ both are given. The final revision's shift
-models fail the project's model check at one port (section Timing models), so its hand-off is not
-complete.
+otherwise, every figure comes from the release run r37 (``make release``: ``make signoff`` on a clean
+clone of commit ``b74853f``, then ``signoff run --release`` on both configurations; see the run
+record, section r37), and where the two revisions differ both are given. Run r37 rebuilt the same
+layouts as run r35, figure for figure; it differs from r35 only in the timing model check.
 
 Outline and blockages
 ---------------------
@@ -32,7 +31,7 @@ The pin file (``culantro_rpl.pins``) lists each of the 4,235 signal pins with it
 box in um. It is written from the base's floorplan and read by the final's, so it is one file for both
 revisions. ``make check-pins`` (``flow/check_pins.py``) compares each revision's LEF with its pin file
 and the final's pin file with the base's, and fails on any difference in name, edge, layer or box
-(beyond 0.5 nm); in r35 both comparisons found the 4,235 pins equal.
+(beyond 0.5 nm); in r37 both comparisons found the 4,235 pins equal.
 
 The GDS holds the kit's cell layouts under the routed DEF. The SRAM has no layout in the kit, so each of
 the eight ``fakeram_256x128`` instances is an empty cell in the GDS, and the top's DRC and LVS must take
@@ -135,8 +134,8 @@ ring scan                              ring_clk   470           3,502
 
 The minimum input and output delays are 0, so hold at the ports is met inside the block for data that
 changes no earlier than the mean arrival. With the clock uncertainty of the constraints (8 ps for hold),
-the block leaves this much hold slack at its ports in functional mode (``make check-models``, from the
-block's own timing on sign-off's extraction):
+the block leaves this much hold slack at its ports (``make check-models``, from the block's own timing
+on sign-off's extraction; in shift mode with the clock gates open, as sign-off times it):
 
 ========  =======  ======  =====================================  ======================================
 revision  mode     corner  inputs, worst (ps)                     outputs, worst (ps)
@@ -144,20 +143,19 @@ revision  mode     corner  inputs, worst (ps)                     outputs, worst
 base      func     SS      31.1 (``tl_tx_data[441]``)             88.7 (``tl_rx_data[969]``)
 base      func     TT      19.4 (``tl_tx_data[63]``)              61.4 (``tl_rx_data[969]``)
 base      func     FF      5.8 (``tl_tx_data[63]``)               44.6 (``tl_rx_data[969]``)
-base      shift    SS      36.4 (``phy_rx_data[270]``)            99.8 (``ring_out_data[7]``)
-base      shift    TT      19.9 (``phy_rx_data[152]``)            66.7 (``ring_out_data[7]``)
-base      shift    FF      7.8 (``phy_rx_data[152]``)             46.3 (``ring_out_data[7]``)
+base      shift    SS      31.1 (``tl_tx_data[441]``)             88.7 (``tl_rx_data[969]``)
+base      shift    TT      19.4 (``tl_tx_data[63]``)              61.4 (``tl_rx_data[969]``)
+base      shift    FF      5.8 (``tl_tx_data[63]``)               44.6 (``tl_rx_data[969]``)
 final     func     SS      29.8 (``rst_n``)                       93.5 (``phy_tx_data[435]``)
 final     func     TT      23.4 (``phy_rx_data[239]``)            65.9 (``tl_rx_data[944]``)
 final     func     FF      12.2 (``phy_rx_data[239]``)            49.7 (``tl_rx_data[944]``)
-final     shift    SS      26.6 (``rst_n``)                       106.6 (``ring_out_data[10]``)
-final     shift    TT      19.7 (``phy_rx_data[239]``)            70.9 (``ring_out_data[10]``)
-final     shift    FF      8.7 (``phy_rx_data[239]``)             50.2 (``ring_out_data[10]``)
+final     shift    SS      29.8 (``rst_n``)                       93.5 (``phy_tx_data[435]``)
+final     shift    TT      23.4 (``phy_rx_data[239]``)            65.9 (``tl_rx_data[944]``)
+final     shift    FF      12.2 (``phy_rx_data[239]``)            49.7 (``tl_rx_data[944]``)
 ========  =======  ======  =====================================  ======================================
 
-These figures are from ``make check-models`` run again on the r35 views by the script of commit
-``af4ee38``, which writes its tables to a file of their own; the r35 run's own model check gave the same
-verdicts.
+These figures are from run r37. The shift mode leaves the same hold slack as the functional mode:
+both have minimum port delays of 0 from the same mean-arrival reference, and the same registers.
 
 The resolved constraints in the views (``culantro_rpl_MODE_CORNER.sdc``) keep the reference pins, and
 those pins are registers inside the block, chosen per corner. A top that reads the block as a model
@@ -213,6 +211,12 @@ chain order is written by the layout to ``scan_chains.txt`` in each revision's l
 top's test tools take it from there; ``make scan-check`` shifts a pattern through every chain of the
 routed netlist.
 
+A top that times the copies flat in OpenSTA in shift mode should not hold ``scan_en`` at 1 on the
+block's port alone: OpenSTA then passes no rising clock edge through the 106 clock gates of each copy
+(their Liberty gives the SE = 1 case a falling-edge arc only), and every register behind them goes
+untimed without a warning. Holding the enable at the SE pins of the scan flops and leaving the gates'
+SE pins open times them as sign-off does (Own checks, section Pin file and timing model checks).
+
 Revisions
 ---------
 
@@ -235,46 +239,48 @@ ports) with the block's own timing: the routed netlist, sign-off's extraction an
 constraints, with the clock uncertainty taken out, since the top adds its own. At each port it compares
 the setup and hold constraints of an input, or the late and early clock-to-output delays of an output
 at the model's pin capacitance plus the 5 fF load, both edges. A model figure may be pessimistic by up
-to 28 ps and optimistic by up to 5 ps. Each input is timed twice on the block: as sign-off times it,
-with the neighbour's BUFx2 driving the pin's wire, and as the model was written, with a ramp of the
-same slew at the pin. ``make test-check-models`` scales one arc of a model by 0.9 and sees the check
-fail.
+to 28 ps and optimistic by up to 5 ps, and a figure that only the model or only the block has fails.
+Each input is timed twice on the block: as sign-off times it, with the neighbour's BUFx2 driving the
+pin's wire, and as the model was written, with a ramp of the same slew at the pin. In shift mode the
+block is timed with its clock gates open, as sign-off times it (Own checks, section Pin file and timing
+model checks). ``make test-check-models`` gives the check a model with one arc scaled by 0.9 and a
+shift model without one port's arcs, and sees it fail on each.
 
-Results on the r35 views (figures compared, outside the bounds, explained by the pin's wire, and the
-largest optimism among those):
+Results of run r37's ``make check-models`` (figures compared, outside the bounds, explained by the
+pin's wire, and the largest optimism among those):
 
-========  =========  ========  =======  ====================  ======================================
+========  =========  ========  =======  ====================  =======
 revision  set        compared  outside  by the pin's wire     verdict
-========  =========  ========  =======  ====================  ======================================
+========  =========  ========  =======  ====================  =======
 base      func SS    124       8        8, 13.95 ps           pass
 base      func TT    124       7        7, 13.24 ps           pass
 base      func FF    124       6        6, 12.65 ps           pass
-base      shift SS   112       6        6, 13.95 ps           pass
-base      shift TT   112       6        6, 13.24 ps           pass
-base      shift FF   112       6        6, 12.65 ps           pass
+base      shift SS   156       8        8, 13.95 ps           pass
+base      shift TT   156       7        7, 13.24 ps           pass
+base      shift FF   156       6        6, 12.65 ps           pass
 final     func SS    124       6        6, 51.04 ps           pass
 final     func TT    124       6        6, 45.25 ps           pass
 final     func FF    124       6        6, 42.41 ps           pass
-final     shift SS   112       8        6, 51.04 ps           fail: ``ring_rst_n`` setup +74.7 and
-                                                              +77.0 ps (pessimistic)
-final     shift TT   112       8        6, 45.25 ps           fail: ``ring_rst_n`` setup +53.8, +52.6
-final     shift FF   112       8        6, 42.41 ps           fail: ``ring_rst_n`` setup +42.0, +39.6
-========  =========  ========  =======  ====================  ======================================
+final     shift SS   156       6        6, 51.04 ps           pass
+final     shift TT   156       6        6, 45.25 ps           pass
+final     shift FF   156       6        6, 42.41 ps           pass
+========  =========  ========  =======  ====================  =======
 
-The check passes on the base revision and fails on the final revision's shift models.
+The check passes on every set of both revisions.
 
 What the comparison shows, and what the top should do about it:
 
-* The outputs' clock-to-output delays agree with the block within 2.2 ps in both revisions. On a
-  ramp at the pin the inputs' setup and hold constraints lie from 1.6 ps optimistic (``scan_in[38]``
-  setup) to 16.6 ps pessimistic (``tl_rx_ready`` hold) in the base; the final is the same but for
-  ``ring_rst_n`` below. Pessimism costs the top margin only.
-* The final revision's shift models give ``ring_rst_n`` the functional setup requirement (674.4 ps
-  at SS, to the ring node's snapshot shadow register), while the block in shift mode reads 599.7 ps
-  (to ``ring_timer_limit``): the model appears to keep a path that the shift mode's ``scan_en`` case
-  analysis disables in the block (not traced inside the model writer). The model is 75 ps pessimistic there, beyond the check's 28 ps bound, so
-  the check fails. It costs the top 75 ps of a 10 ns shift cycle and hides nothing; it is listed as
-  open. In the base the shift models agree with the block at ``ring_rst_n`` within 11.1 ps.
+* The outputs' clock-to-output delays agree with the block within 2.2 ps in both revisions. On
+  a ramp at the pin the inputs' setup and hold constraints lie from 1.6 ps optimistic (``scan_in[38]``
+  setup, shift TT) to 15.8 ps pessimistic (``tl_tx_valid`` hold, SS) in the base, and from 1.4 ps
+  optimistic to 9.0 ps pessimistic (``phy_tx_ready`` hold, SS) in the final. Pessimism costs the top
+  margin only.
+* The shift models equal the functional ones within 0.1 ps (the model writer times the same
+  registers in both modes), and so does the block in shift mode once its clock gates pass the clock.
+  Until run r37 the check timed the shift mode with ``scan_en`` held at 1 on the port, which makes
+  OpenSTA stop the clock at every gate; it then read the final's ``ring_rst_n`` 75 ps below the model
+  (the path to the ring node's shadow registers, which sign-off times, was missing) and had no path at
+  eleven ports a set. That was the check's error, not the model's.
 * Under the neighbour's driver, inputs with a long wire from the pin to their first cell have a hold
   constraint in the model below the block's: in the base up to 13.95 ps (``phy_rx_data[0]``, also
   ``phy_rx_data[1023]``, ``phy_rx_valid`` and ``tl_tx_data[0]``), in the final up to 51.0 ps at SS

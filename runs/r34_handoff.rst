@@ -1,5 +1,5 @@
-r34 and r35: hand-off views and release 1.0
-============================================
+r34 to r37: hand-off views and release 1.0
+==========================================
 
 r34: timing models against the block
 ------------------------------------
@@ -102,3 +102,60 @@ pin drives 29 fF of wire to its hold buffer, and its hold figure under the neigh
 The model tables in the integration notes come from ``make check-models`` run again on the r35 views
 with the script of ``af4ee38``, which writes its tables to a file of their own; the verdicts equal
 the r35 run's.
+
+r36 and r37: the model check's shift reference
+----------------------------------------------
+
+A probe of the r35 final revision in OpenSTA (routed netlist, sign-off's SS extraction, the shift
+model's constraints) found the cause of the ``ring_rst_n`` failure in the check, not in the model.
+With ``scan_en`` held at 1 on the port, the clock gate ahead of the ring node's shadow registers
+(``u_ring_node.u_shadow_gate.u_icg``, ICGx8DC) had its unconditional CLK to GCLK arc "disabled by
+constant": the conditional arc that SE = 1 selects has only a falling edge in the cell's Liberty.
+The shadow registers then had no clock, and ``report_checks -from ring_rst_n`` ended at
+``ring_timer_limit[11]`` (599.7 ps), while sign-off's shift SS timing of the same layout has the path
+from ``ring_rst_n`` to ``shadow[1][7]/D`` (slack 5.125 ns), which is the model's 674.4 ps. The same
+cause left eleven ports of every shift set of both revisions with no block path (the datapath ports,
+``scan_in[0]``, ``scan_out[0]`` and ``scan_out[37]``), and the check passed them as "no arc, no
+path" without reading the models, which have those arcs.
+
+The check now holds ``scan_en`` at the leaves of its buffer tree other than the 106 gates' SE pins,
+before the SDC is read, and fails where only the model or only the block has a figure
+(commits ``79a681f``, ``b74853f``; Own checks, section Pin file and timing model checks). A second
+bad input, the shift SS model without ``tl_tx_data[0]``'s arcs, fails as "no model arc"; the old
+check passed it. On the r35 views both revisions then passed all six sets, with 156 figures a shift
+set instead of 112, and the block's hold slack at the ports in shift mode equal to the functional
+mode's and to sign-off's (5.8 ps at FF in the base; with the constant moved after the SDC was read,
+its mean-arrival references were chosen among the ungated registers and the figure read 4.3 ps).
+
+Run r36, ``make release`` on a clean clone of ``79a681f``, was stopped seven minutes in, in the
+base's sign-off, when that last difference was found; it has no results.
+
+r37: release run
+----------------
+
+``make release SIGNOFF_FLAGS=--record`` on a clean clone of ``b74853f`` built both revisions from the
+RTL, signed each off with its own checks and views, and then ran ``signoff run --release`` on both
+configurations into ``build/release``. It took 9,849 s (2 h 44 min, with a CI test run beside it for its first quarter hour) and
+``make`` exited 0. The lines of its log that
+carry a verdict, in order::
+
+    SIGNOFF PASS culantro_rpl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS models: 6 mode and corner sets, 0 failed
+    SIGNOFF PASS culantro_rpl_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    FROZEN PASS: 8 macros at the same place and orientation, 56710 supply shapes on 2 nets equal
+    PASS models: 6 mode and corner sets, 0 failed
+    SIGNOFF PASS culantro_rpl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS culantro_rpl_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The last two sign-off lines are the release runs (``--release``; in their report.json the verdict is
+PASS, release is true and nothing was left out). ``--record`` rewrote ``runs/signoff.csv`` with
+the same content.
+
+Its layouts, sign-off figures, clock reports and Liberty models equal r35's (the sign-off figures
+differ only in the RTL simulation's run time, the GDS only in its date), so the figure table of
+section r35 stands for r37: setup +26.1 and +23.1 ps at SS, hold +5.8 and +6.3 ps at FF, 44,586 and
+44,654 placed cells, IR drop 1.68% in both (base and final). Every own check passed on both
+revisions: reset X-check, scan shift through 40 chains, floorplan, clocks, for the final the frozen
+macros and grid, ``check-pins`` and its three bad inputs, ``check-models`` (all six sets of each
+revision) and its two bad inputs.
+

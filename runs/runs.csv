@@ -40,3 +40,5 @@ r32,"as r30; base as r29",309.744x88.290,final+gds,11.9,0.0,6.7,0,0,44497,44.3,,
 r33,"base fdbf009 and final a2de3aa",309.744x88.290,signoff,22.3,0.0,5.6,0,0,44561,44.0,3602,"make signoff on a clean clone with --record: SIGNOFF PASS on both revisions (final +25.4 ps, hold +6.3 ps, 44,497 cells, utilization 44.30%); all own checks and the frozen check pass; exit 0","release 1.0"
 r34,"base and final as r33, port buffers on outputs, views from sign-off's extraction",309.744x88.290,signoff,,,,0,0,,44.0,,"models of r33 fail check-models (extraction, tl_rx_type shared net); with both fixes the base models pass; first port rule lost phy_tx_valid's buffer (electrical); final ECO left one slew pin after three rounds","logic-driven outputs buffered too; ECO rounds until clean, up to six (r35)"
 r35,"base and final from d25c81a (port buffers, ECO up to six rounds)",309.744x88.290,signoff+release,26.1,0.0,5.8,0,0,44586,44.0,12228,"make release on a clean clone with --record: SIGNOFF PASS on both and signoff run --release PASS on both (final +23.1 ps, hold +6.3 ps, 44,654 cells); all own checks pass except check-models on the final revision's shift models (ring_rst_n 75 ps pessimistic); exit 2","find why the final shift model keeps the functional ring_rst_n path; release 1.0 then"
+r36,"base and final from 79a681f (model check: shift reference with clock gates open)",309.744x88.290,signoff,,,,0,0,,44.0,420,"stopped in the base's sign-off when the shift reference's mean-arrival registers were found chosen with the gates closed; no results","hold scan_en at the leaves before the SDC is read (b74853f)"
+r37,"base and final from b74853f (model check fixed)",309.744x88.290,signoff+release,26.1,0.0,5.8,0,0,44586,44.0,9849,"make release on a clean clone with --record: SIGNOFF PASS on both and signoff run --release PASS on both (final +23.1 ps, hold +6.3 ps, 44,654 cells); every own check passes on both, check-models all six sets of each; layouts equal r35's; exit 0","release 1.0"

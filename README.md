@@ -10,23 +10,20 @@ in-order flits to the transaction layer. It is one flat block in ASAP7 at
 
 ![Base revision, placed and routed](doc/layout.png)
 
-The picture is the base revision routed by run r35, drawn by `flow/picture.tcl` with the wires,
+The picture is the base revision routed by run r37, drawn by `flow/picture.tcl` with the wires,
 grid and fillers hidden, so the eight SRAMs (green), the four logic streets and the placed cells
 show; it is reduced to 800 pixels. The final revision's picture is `doc/layout_final.png`.
 
-**Release 1.0 run (r35): sign-off and release bars passed, one own check fails.**
-`make release SIGNOFF_FLAGS=--record` on a clean clone of commit `d25c81a` (run r35, 12,228 s with
-a CI test run beside it) built the base and then the final revision from the RTL to GDS. Each ended in SIGNOFF PASS (`signoff/culantro_rpl.toml`,
-`signoff/culantro_rpl_final.toml`), and then `signoff run --release` passed on both configurations
-with nothing open. The project's own checks passed on both revisions (reset X-check, scan shift,
-floorplan, clocks, pin file, for the final revision the frozen macros and grid), except the timing
-model check on the final revision: its shift models are 75 ps pessimistic at `ring_rst_n`, beyond
-the check's 28 ps bound (see Open findings), so `make release` failed (exit 2). Release 1.0 is therefore
-not declared complete: the sign-off and the base revision's hand-off are, the final revision's shift
-models are not. The figures below are from that run; `runs/signoff.csv` holds its record, and the
-run record (runs, section r35) its closing lines. What the top level needs to place the block, and the
-list of hand-off files of each revision with the target that writes them, are in
-[Integration](doc/integration.rst).
+**Release 1.0, from run r37 on commit `b74853f`.**
+`make release SIGNOFF_FLAGS=--record` on a clean clone of commit `b74853f` (run r37, 9,849 s)
+built the base and then the final revision from the RTL to GDS. Each ended in SIGNOFF PASS
+(`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), every own check passed on both
+(reset X-check, scan shift, floorplan, clocks, pin file and its bad inputs, timing models and their
+bad inputs, for the final revision the frozen macros and grid), and then `signoff run --release`
+passed on both configurations with nothing open; `make` exited 0. The figures below are from that
+run; `runs/signoff.csv` holds its record, and the run record (runs, section r37) its closing lines.
+What the top level needs to place the block, and the list of hand-off files of each revision with
+the target that writes them, are in [Integration](doc/integration.rst).
 
 The base RTL is frozen at commit `fdbf009`. The final revision is that RTL and testbench with the
 patches in `eco/final/` (selective replay), built by `make REVISION=final` in `build/final` inside
@@ -55,7 +52,7 @@ the base's outline (core 309.744 by 88.290 um, die 311.904 by 92.070 um), pins, 
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% | 100% lines, 99.6% branches | 100% lines and branches | sign-off coverage |
 | pins, LEF against pin file | equal | 4,235 equal | 4,235 equal, and equal to the base's | `make check-pins` |
-| timing models against the block | 5 ps optimistic, 28 pessimistic | 6 sets pass | 3 func sets pass, 3 shift sets fail | `make check-models` |
+| timing models against the block | 5 ps optimistic, 28 pessimistic | 6 sets pass | 6 sets pass | `make check-models` |
 | frozen outline, pins, macros, grid | unchanged | | equal | sign-off frozen, `make check-frozen` |
 
 ## Open findings
@@ -64,11 +61,6 @@ Nothing that a check judges is open: both configurations pass `signoff run --rel
 `signoff/pending` does not exist. These are the weaknesses that remain, each with its figure and
 cause:
 
-- The final revision's shift models give `ring_rst_n` the functional setup requirement (674.4 ps
-  at SS against the block's 599.7 ps in shift mode): the model appears to keep a path that the
-  shift mode's `scan_en` case analysis disables in the block. `make check-models` fails on it (75 ps pessimistic,
-  bound 28 ps). It costs a top 75 ps of a 10 ns shift cycle and hides nothing, but the check is not
-  passed and the final revision's hand-off is not complete.
 - Timing models at inputs with a long pin wire: under the neighbour's BUFx2 the block's hold
   requirement is above the model's by up to 14.0 ps in the base and 51.0 ps in the final
   (`phy_rx_data[0]`, whose pin drives 29 fF of wire to a hold buffer in the final layout), because
