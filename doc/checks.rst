@@ -230,18 +230,106 @@ another edge or layer, or has a box that differs by more than 0.5 nm. ``make tes
 one pin in the pin file, puts one LEF pin on another layer and removes one LEF pin
 (``tests/cases/pins_*.sed``, ``lef_pin_*.sed``), and expects each to fail.
 
-``make check-models`` (``flow/check_models.tcl``) compares each revision's six Liberty models with
-the block's own timing on sign-off's extraction, at 31 ports of every interface (39 in shift, with
-the scan ports), both edges: setup and hold constraints at inputs, late and early clock-to-output
-delays at outputs. One session per mode and corner times the block as sign-off does; a second times
-each input again with a ramp of the same slew at the pin and no driver, as the model is written. A
-figure fails if the model is more than 5 ps optimistic or 28 ps pessimistic, unless its path is
-bounded by a ``set_max_delay`` or goes through an SRAM (which the model leaves out or estimates), or,
-for an input, the ramp session agrees within the same bounds, which shows that the difference is how
-the pin's wire is timed under the driver. Each such explanation is printed with its figure. A
-session that stops or writes no table fails the check, and so does a figure that only one side has:
-a model arc where the block times no path ("no block path") or a block path without a model arc ("no
-model arc").
+``make check-models`` (``flow/check_models.tcl``) compares each revision's six Liberty models (modes
+``func`` and ``shift`` at SS, TT and FF) with the block's own timing on sign-off's extraction. It
+compares every data port, that is every input and output except ``clk`` and ``ring_clk``, with the
+scan ports in both modes (4,233 ports in run r37). At an input it takes the setup and hold
+constraints, at an output the late and early clock-to-output delays, each for a rising and a falling
+edge at the port, so a set has about 16,900 figures. The model's delays are multiplied by the mode's
+cell derate before they are compared.
+
+One session per mode and corner times the block as sign-off does, with the neighbour's driving cell
+on the inputs and the mode's SDC, but without the clock uncertainty, which the model leaves to the
+top. It finds the worst path of every port in one search per figure and edge. That search keeps only
+the worst path of each endpoint, so an input whose registers are also reached from another port can
+lose its own worst path there. Such an input shows a slack at its pin that differs from the best path
+found, and it is timed again on its own (24 to 26 inputs for setup and 5 to 7 for hold at one edge
+on r37's data). On the r37 base at SS the figures of 265 inputs, 258 of them drawn at random, came
+out the same within 0.002 ps as with one search per port, which is how the check worked before.
+Sessions on r37's data took 71 to 109 s (the shift sets are the slower ones), and a revision's six
+sets took 5 to 6 minutes with two sessions of two threads side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - the model is more than 5 ps optimistic or more than 28 ps pessimistic
+     - fails
+   * - the model has an arc where the block times no path (``no block path``)
+     - fails
+   * - the block times a path where the model has no arc (``no model arc``)
+     - fails
+   * - the port's worst block path is bounded by ``set_max_delay`` or ``set_min_delay``
+     - fails, because the path gives no figure
+   * - a model pin is no port of the block, or a port has no model pin
+     - fails
+   * - a session stops, writes no records or compares no figure
+     - fails
+   * - neither side has an arc or a path (``scan_en`` in both modes)
+     - counted, not compared
+
+There is no explanation pass. A figure outside the bounds fails whatever its cause, be it the pin's
+wire, a bounded crossing or the SRAM's typical-only view. The earlier check sampled 31 ports (39 in
+shift) and timed each input a second time with a ramp of the same slew at the pin and no driver, as
+the model is written. Where that second figure agreed with the model, it passed the difference as
+explained by the pin's wire, which sign-off times under the neighbour's driver. On a long pin wire
+the two differ by tens of picoseconds, so that explanation hid optimistic hold figures.
+
+The report (``report.txt`` in the check's folder) gives, for each set, the block's worst hold slack at
+its ports with the clock uncertainty, every failing figure, the 20 most optimistic and the 20 most
+pessimistic figures, and a line with the verdict, the counts and the worst optimism and pessimism
+with their ports. Every figure of a set is in the session's ``.records`` file.
+
+Release 1.0 (run r37) fails the check in every set of both revisions. The earlier check passed the
+same models. Every failure is at an input, where the model is optimistic for hold or pessimistic for
+setup, and every output is within the bounds. The table holds the functional sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, corner
+     - figures compared
+     - outside the bounds
+     - worst optimism
+     - worst pessimism
+   * - base, SS
+     - 16,928
+     - 2,910
+     - 55.44 ps (``phy_rx_data[33]`` hold, rising)
+     - 62.16 ps (``phy_rx_data[33]`` setup, rising)
+   * - base, TT
+     - 16,928
+     - 2,819
+     - 48.58 ps (``phy_rx_data[33]`` hold, falling)
+     - 54.63 ps (``phy_rx_data[33]`` setup, falling)
+   * - base, FF
+     - 16,928
+     - 2,679
+     - 43.67 ps (``phy_rx_data[33]`` hold, falling)
+     - 49.14 ps (``phy_rx_data[33]`` setup, falling)
+   * - final, SS
+     - 16,928
+     - 3,482
+     - 57.48 ps (``tl_tx_data[999]`` hold, rising)
+     - 65.31 ps (``tl_tx_data[999]`` setup, rising)
+   * - final, TT
+     - 16,928
+     - 3,371
+     - 47.89 ps (``tl_tx_data[999]`` hold, rising)
+     - 54.42 ps (``tl_tx_data[999]`` setup, rising)
+   * - final, FF
+     - 16,928
+     - 3,235
+     - 44.40 ps (``scan_in[7]`` hold, falling)
+     - 49.51 ps (``scan_in[7]`` setup, falling)
+
+Each shift set gives the same counts and extremes as the functional set at its corner (on the base,
+every figure within 0.01 ps). At SS, 1,288 ports fail on the base (834 of ``phy_rx_data``, 453 of
+``tl_tx_data`` and ``phy_rx_valid``) and 1,509 on the final (970 of ``phy_rx_data``, 522 of
+``tl_tx_data`` and 17 scan inputs). The final's ``phy_rx_data[0]``, which the earlier check passed as
+explained by the pin's wire, is 51.04 ps optimistic for hold at the rising edge (model 112.36 ps,
+block 163.39 ps).
 
 In shift mode the constraints hold ``scan_en`` at 1 by case analysis on the port. OpenSTA then
 disables the clock gates' unconditional clock arc, because the conditional arc that SE = 1 selects
@@ -255,11 +343,54 @@ and all of this is set before the SDC is read, so that its mean-arrival referenc
 chosen with every register clocked. Its hold slack at the ports then equals sign-off's (5.8 ps at FF
 on the r35 base, in both modes).
 
-``make test-check-models`` gives the check two bad models in one run: the SS functional model with
-the late clock-to-output arc of ``phy_tx_data[0]`` scaled by 0.9 (``tests/cases/model_arc_scaled.py``),
-and the SS shift model without the arcs of ``tl_tx_data[0]``, a port whose registers sit behind a
-clock gate (``tests/cases/model_arc_dropped.py``). It expects the check to fail on each of them; the
-check before the change above passed the second.
+``make test-check-models`` gives the check three bad inputs in one run of two sessions, SS functional
+and SS shift, and expects each to fail on its own port. Each of these ports is within the bounds on
+the r37 base. On run r40's models none of the three expected failures appears without the bad input
+(``phy_rx_data[31]`` fails there for hold, not for setup), and each appears with it, in both
+revisions.
 
-The check does not judge the ports it does not list, the models' power or area, or the model's
-``min_clock_tree_path`` and ``max_clock_tree_path`` against the clock check's insertion figures.
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - change
+     - expected failure
+   * - ``tests/cases/model_arc_scaled.py``
+     - late clock-to-output arc of ``phy_tx_data[0]`` scaled by 0.9 in the functional model
+     - ``phy_tx_data[0]`` late output delay
+   * - ``tests/cases/model_arc_dropped.py``
+     - arcs of ``tl_tx_data[0]``, a port whose registers sit behind a clock gate, removed from the
+       shift model
+     - ``tl_tx_data[0]`` setup and hold, ``no model arc``
+   * - ``tests/cases/model_pin_wire.py``
+     - net of ``phy_rx_data[31]`` in the SS extraction, which both sessions read, given 40 fF more
+       ground capacitance and 6 kohm more resistance
+     - ``phy_rx_data[31]`` setup
+
+On the r37 base the scaled arc made the model 46.9 ps optimistic at the rising edge, and the long
+wire made it 9.3 and 19.7 ps optimistic for setup at ``phy_rx_data[31]`` (0.2 ps before). The long
+wire is a port that the earlier check did not sample. Note that it does not reproduce the difference
+between a driver and a ramp on a long wire, because the model was written without that wire and so
+is slower than the block. The wire turns the setup figures optimistic and the hold figures
+pessimistic (by 8 and 17 ps), and the earlier check's ramp session would have failed it too. Raising
+the block's hold requirement above the model's, as the release's long wires do, needs a model
+written with the same wire. The release's own models show that case above.
+
+The check does not judge the models' power or area, or the model's ``min_clock_tree_path`` and
+``max_clock_tree_path`` against the clock check's insertion figures.
+
+Hold buffer measurement
+-----------------------
+
+``make measure-hold`` (``flow/measure_hold.tcl``) reports where a routed revision spends its hold
+buffers and why: the clock arrivals at both ends of every shift link that carries one, the clock
+arrival of every port register against the mean, and the wire from every input pin to its first
+cell. It times the views' netlist with sign-off's extraction at FF and SS in functional mode, takes
+locations from the views' DEF and the chain order from ``4_cts_scan_chains.txt``, and writes
+``report.txt`` with one file of rows per item beside it in ``build/checks/measure_hold``. Its mean
+arrival must equal the sign-off constraints' ``mean_clock_arrival`` within 0.01 ps. It is a
+measurement with no bound, so it passes nothing, but it fails with a ``FAIL`` line on a missing file, a
+DEF that does not match the netlist, an unplaced instance, a chain link that the netlist does not
+have, an arrival it cannot read or an input net missing from the extraction; with the SPEF net of
+``phy_rx_data[0]`` deleted it stopped with ``FAIL the net of input phy_rx_data[0] is missing``. Run
+r38 in the run records holds its report on release 1.0.

@@ -1,4 +1,4 @@
-# Liberty timing models of the block against its own timing at a few ports of each interface
+# Liberty timing models of the block against its own timing at every data port
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 source [file dirname [info script]]/lib.tcl
@@ -10,17 +10,7 @@ set failures 0
 # uncertainty.
 set optimistic_bound [expr {[info exists ::env(MODELS_OPTIMISTIC)] ? $::env(MODELS_OPTIMISTIC) : 5.0}]
 set pessimistic_bound [expr {[info exists ::env(MODELS_PESSIMISTIC)] ? $::env(MODELS_PESSIMISTIC) : 28.0}]
-
-set ports {
-  tl_tx_valid tl_tx_data[0] tl_tx_data[1023] tl_tx_type[1] tl_tx_ready
-  phy_tx_ready phy_tx_valid phy_tx_data[0] phy_tx_data[1023] phy_tx_last
-  phy_sb_link_up phy_sb_retrain_req phy_sb_link_down
-  phy_rx_valid phy_rx_data[0] phy_rx_data[1023] phy_rx_good phy_rx_ready
-  tl_rx_ready tl_rx_valid tl_rx_data[0] tl_rx_data[1023] tl_rx_type[1]
-  ring_in_valid ring_in_data[0] ring_in_data[15] ring_out_valid ring_out_data[0] ring_out_data[15]
-  rst_n ring_rst_n
-}
-set scan_ports {scan_in[0] scan_in[37] scan_in[38] scan_in[39] scan_out[0] scan_out[37] scan_out[38] scan_out[39]}
+set listed_worst 20
 
 proc need_file {path what} {
   global failures
@@ -32,10 +22,7 @@ proc need_file {path what} {
   return 1
 }
 
-# Each input is timed twice on the block: as sign-off times it, with the neighbour's driving cell on the pin's wire,
-# and as the model was written, with a ramp of the same slew at the pin and no driver. The second pass shows
-# whether a difference comes from the model or from how the pin's wire is timed (see the integration notes).
-proc run_sessions {sets pass} {
+proc run_sessions {sets} {
   global out_dir
   set waiting $sets
   while {[llength $waiting]} {
@@ -44,11 +31,10 @@ proc run_sessions {sets pass} {
     set sessions {}
     foreach set $batch {
       set ::env(MODELS_SET) $set
-      set ::env(MODELS_PASS) $pass
-      file delete $out_dir/$set.$pass
-      lappend sessions $set [open "|[info nameofexecutable] -no_init -threads $::env(MODELS_THREADS) -exit [info script] >& $out_dir/$set.$pass.log" w]
+      file delete $out_dir/$set.records
+      lappend sessions $set [open "|[info nameofexecutable] -no_init -threads $::env(MODELS_THREADS) -exit [info script] >& $out_dir/$set.log" w]
     }
-    unset ::env(MODELS_SET) ::env(MODELS_PASS)
+    unset ::env(MODELS_SET)
     foreach {set pipe} $sessions {
       catch {close $pipe}
     }
@@ -73,6 +59,12 @@ proc format_figure {value} {
   expr {$value eq "" ? "-" : [format %.2f $value]}
 }
 
+proc format_row {row} {
+  lassign $row port kind edge clock model block difference note
+  format "%-20s %-7s %-9s %9s %9s %9s  %s" $port "$kind [dict get {rise ^ fall v - {}} $edge]" \
+    [expr {$clock eq "" ? "-" : $clock}] [format_figure $model] [format_figure $block] [format_figure $difference] $note
+}
+
 if {![info exists ::env(MODELS_SET)]} {
   file mkdir $out_dir
   # The tables go to a file of their own: printed by the timer's shell, long output came out garbled in a log
@@ -92,91 +84,83 @@ if {![info exists ::env(MODELS_SET)]} {
     exit 1
   }
 
-  run_sessions $sets driver
-  run_sessions $sets ramp
+  run_sessions $sets
 
   foreach set $sets {
-    set records [read_records $out_dir/$set.driver]
-    set ramp_records [read_records $out_dir/$set.ramp]
-    if {$records eq "" || $ramp_records eq ""} {
-      puts $report "FAIL $set: a session stopped early or wrote nothing, see $out_dir/$set.driver.log and $set.ramp.log"
+    set records [read_records $out_dir/$set.records]
+    if {$records eq ""} {
+      puts $report "FAIL $set: the session stopped early or wrote nothing, see $out_dir/$set.log"
       puts $report ""
       incr failures
       continue
     }
-    set ramp [dict create]
-    foreach record $ramp_records {
-      lassign $record port kind edge block
-      dict set ramp "$port $kind $edge" $block
-    }
     set head [lindex [lindex $records 0] 0]
-    set rows {}
-    set counts [dict create compared 0 explained 0 failed 0 wire 0]
-    set worst_wire 0.0
+    set failed_rows {}
+    set compared_rows {}
+    set ports [dict create]
+    set counts [dict create compared 0 outside 0 one_sided 0 neither 0]
     foreach record [lrange $records 1 end] {
       lassign $record port direction kind edge clock model block cause
-      set ramp_block [expr {[dict exists $ramp "$port $kind $edge"] ? [dict get $ramp "$port $kind $edge"] : ""}]
-      set ramp_shown [format %9s -]
+      dict set ports $port 1
       if {$model ne "" && $block ne ""} {
         # pessimism of the model: positive where the model is safe
         set difference [expr {$kind eq "min" ? $block - $model : $model - $block}]
         set ok [expr {$difference >= -$optimistic_bound && $difference <= $pessimistic_bound}]
-        set shown [format %9.2f $difference]
+        set row [list $port $kind $edge $clock $model $block $difference [expr {$ok ? "" : "FAIL"}]]
+        dict incr counts compared
+        lappend compared_rows $row
+        if {!$ok} {
+          dict incr counts outside
+          lappend failed_rows $row
+        }
+      } elseif {$model eq "" && $block eq "" && $cause eq ""} {
+        dict incr counts neither
       } else {
-        set difference ""
-        set ok [expr {$model eq "" && $block eq "" && $cause eq ""}]
-        set shown [format %9s -]
-        if {$cause eq "" && !$ok} {
+        if {$cause eq ""} {
           set cause [expr {$model eq "" ? "no model arc" : "no block path"}]
         }
+        dict incr counts one_sided
+        lappend failed_rows [list $port $kind $edge $clock $model $block "" "FAIL: $cause"]
       }
-      set ramp_ok 0
-      if {$direction eq "input" && $model ne "" && $ramp_block ne ""} {
-        set ramp_difference [expr {$model - $ramp_block}]
-        set ramp_ok [expr {$ramp_difference >= -$optimistic_bound && $ramp_difference <= $pessimistic_bound}]
-        set ramp_shown [format %9.2f $ramp_difference]
-      } elseif {$direction eq "input" && $block ne ""} {
-        set cause [expr {$cause eq "" ? "no figure on a ramp" : $cause}]
-      }
-      set note ""
-      if {!$ok && $cause in {exception sram}} {
-        dict incr counts explained
-        set note [dict get {exception "explained: set_max_delay, which the model leaves out" \
-          sram "explained: through an SRAM, typical view only"} $cause]
-      } elseif {!$ok && $cause eq "" && $direction eq "input" && $ramp_ok} {
-        # the model agrees with the block on a ramp at the pin: the difference is the pin's wire under a driver
-        dict incr counts explained
-        dict incr counts wire
-        set worst_wire [expr {min($worst_wire, $difference)}]
-        set note "explained: the pin's wire, timed under the neighbour's driver in the block and on a ramp in the model"
-      } elseif {!$ok} {
-        dict incr counts failed
-        set note "FAIL[expr {$cause ne "" ? ": $cause" : ""}]"
-      } elseif {$cause eq "sram"} {
-        set note "through an SRAM, typical view only"
-      }
-      if {$model eq "" && $block eq "" && $cause eq ""} {
-        set note "no arc, no path"
-      } else {
-        dict incr counts compared
-      }
-      lappend rows [format "%-20s %-7s %-9s %9s %9s %s %s  %s" $port "$kind [dict get {rise ^ fall v} $edge]" \
-        [expr {$clock eq "" ? "-" : $clock}] [format_figure $model] [format_figure $block] $shown $ramp_shown $note]
     }
+    set by_difference [lsort -real -index 6 $compared_rows]
+    set failed [expr {[dict get $counts outside] + [dict get $counts one_sided]}]
+
     puts $report [string map {"; " "\n"} $head]
     puts $report "diff is the model's pessimism (model less block, block less model for the early output delay);\
- it fails below -$optimistic_bound or above $pessimistic_bound ps"
-    puts $report "ramp diff: the same for an input, with the block timed on a ramp of the same slew at the pin, as the model was written"
-    puts $report [format "%-20s %-7s %-9s %9s %9s %9s %9s  %s" port kind clock model block diff "ramp diff" note]
-    puts $report [join $rows \n]
-    set verdict [expr {[dict get $counts failed] ? "FAIL" : "PASS"}]
-    if {$verdict eq "FAIL"} {
+ it fails below -$optimistic_bound or above $pessimistic_bound ps, and so does a figure that only one side has"
+    set columns [format "%-20s %-7s %-9s %9s %9s %9s  %s" port kind clock model block diff note]
+    foreach {title rows} [list "failures" $failed_rows \
+      "the $listed_worst most optimistic figures" [lrange $by_difference 0 [expr {$listed_worst - 1}]] \
+      "the $listed_worst most pessimistic figures" [lreverse [lrange $by_difference end-[expr {$listed_worst - 1}] end]]] {
+      puts $report "$title ([llength $rows]):"
+      if {[llength $rows]} {
+        puts $report $columns
+        puts $report [join [lmap row $rows {format_row $row}] \n]
+      }
+    }
+    # a session that timed no figure has checked nothing
+    if {![dict get $counts compared]} {
+      incr failed
+      puts $report "no figure compared"
+    }
+    set verdict [expr {$failed ? "FAIL" : "PASS"}]
+    if {$failed} {
       incr failures
     }
-    puts $report [format "%s %s: %d figures compared, %d outside the bounds, of which %d explained (%d by the pin's wire,\
- the largest optimism %.2f ps)" $verdict $set [dict get $counts compared] \
-      [expr {[dict get $counts failed] + [dict get $counts explained]}] [dict get $counts explained] \
-      [dict get $counts wire] [expr {-$worst_wire}]]
+    set extremes {}
+    foreach {side row} [list optimism [lindex $by_difference 0] pessimism [lindex $by_difference end]] {
+      if {$row eq ""} {
+        lappend extremes "no $side"
+      } else {
+        lassign $row port kind edge
+        lappend extremes [format "worst %s %.2f ps (%s %s %s)" $side [expr {$side eq "optimism" ? -[lindex $row 6] : [lindex $row 6]}] \
+          $port $kind $edge]
+      }
+    }
+    puts $report [format "%s %s: %d ports, %d figures compared, %d outside the bounds, %d on one side only,\
+ %d with neither model arc nor block path; %s" $verdict $set [dict size $ports] [dict get $counts compared] \
+      [dict get $counts outside] [dict get $counts one_sided] [dict get $counts neither] [join $extremes ", "]]
     puts $report ""
   }
   set verdict "[expr {$failures ? "FAIL" : "PASS"}] models: [llength $sets] mode and corner sets, $failures failed"
@@ -187,23 +171,6 @@ if {![info exists ::env(MODELS_SET)]} {
 }
 
 # Model tables
-
-proc group_end {text open} {
-  set depth 0
-  set length [string length $text]
-  for {set at $open} {$at < $length} {incr at} {
-    set char [string index $text $at]
-    if {$char eq "\{"} {
-      incr depth
-    } elseif {$char eq "\}"} {
-      incr depth -1
-      if {$depth == 0} {
-        return $at
-      }
-    }
-  }
-  error "unbalanced group"
-}
 
 proc read_templates {text} {
   set head [string range $text 0 [string first "cell (" $text]]
@@ -225,21 +192,32 @@ proc read_templates {text} {
   return $templates
 }
 
-# {related_pin timing_type early tables}, tables {name table}, table {variable_1 index_1 variable_2 index_2 rows}
-proc pin_arcs {text templates pin} {
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    return {}
+# Text of each pin group, up to the next pin or bus group. A bus group's own header then trails the pin before
+# it, which holds no timing group.
+proc model_pins {text} {
+  set pins [dict create]
+  set starts {}
+  set at [string first "cell (" $text]
+  while {[regexp -start $at -indices {\m(pin|bus)\("([^"]*)"\)} $text found kind name]} {
+    lappend starts [lindex $found 0] [string range $text {*}$kind] [string range $text {*}$name]
+    set at [expr {[lindex $found 1] + 1}]
   }
-  set open [string first "\{" $text $start]
-  set body [string range $text $open [group_end [string range $text 0 [expr {$open + 200000}]] $open]]
+  lappend starts [string length $text] end ""
+  foreach {start kind name} [lrange $starts 0 end-3] {next_start next_kind next_name} [lrange $starts 3 end] {
+    if {$kind eq "pin"} {
+      dict set pins $name [string range $text $start [expr {$next_start - 1}]]
+    }
+  }
+  return $pins
+}
+
+# {related_pin timing_type early tables}, tables {name table}, table {variable_1 index_1 variable_2 index_2 rows}
+proc pin_arcs {body templates} {
   set arcs {}
-  set at 0
-  while {[set found [string first "timing()" $body $at]] >= 0} {
-    set open [string first "\{" $body $found]
-    set close [group_end $body $open]
-    set timing [string range $body $open $close]
-    set at $close
+  set groups [lrange [split [string map [list "timing()" "\x01"] $body] "\x01"] 1 end]
+  foreach timing $groups {
+    set related ""
+    set type ""
     regexp {related_pin\s*:\s*"([^"]*)"} $timing -> related
     regexp {timing_type\s*:\s*(\w+)} $timing -> type
     set early [regexp {sdf_cond\s*:} $timing]
@@ -260,9 +238,8 @@ proc pin_arcs {text templates pin} {
   return $arcs
 }
 
-proc pin_capacitance {text pin} {
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start >= 0 && [regexp -start $start {capacitance\s*:\s*([-\d.eE]+)} $text -> value]} {
+proc pin_capacitance {body} {
+  if {[regexp {capacitance\s*:\s*([-\d.eE]+)} $body -> value]} {
     return $value
   }
   return 0.0
@@ -329,48 +306,69 @@ proc model_figure {arcs clock_pin kind edge point} {
 
 # The block's own figures, read from the timing report
 
-# {figure clock cause endpoint}; figure "" when no path is timed
-proc block_figure {port kind edge} {
-  set options [dict get {setup {-path_delay max} hold {-path_delay min} max {-path_delay max} min {-path_delay min}} $kind]
-  set side [expr {$kind in {setup hold} ? "-${edge}_from" : "-${edge}_to"}]
-  with_output_to_variable text [list report_checks $side [get_ports $port] {*}$options \
-    -format full_clock_expanded -digits 3 -group_path_count 1]
-  set worst ""
-  set excepted 0
-  foreach report [lrange [split [string map [list "Startpoint: " "\x01"] $text] "\x01"] 1 end] {
-    set figure [report_figure $report $port $kind]
-    if {[lindex $figure 3] eq "exception"} {
-      set excepted 1
-    }
-    if {$worst eq "" || [lindex $figure 0] < [lindex $worst 0]} {
-      set worst $figure
+# Report text of the worst path of each port, from the inputs (setup, hold) or to the outputs (max, min), at one
+# edge of the port
+proc worst_paths {ports kind edge} {
+  set delay [dict get {setup max hold min max max min min} $kind]
+  set option [expr {$kind in {setup hold} ? "-${edge}_from" : "-${edge}_to"}]
+  set side [expr {$kind in {setup hold} ? "startpoint" : "endpoint"}]
+  set worst [dict create]
+  foreach end [find_timing_paths $option $ports -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+    set port [get_full_name [get_property $end $side]]
+    set slack [get_property $end slack]
+    if {![dict exists $worst $port] || $slack < [lindex [dict get $worst $port] 0]} {
+      dict set worst $port [list $slack $end]
     }
   }
-  if {$worst eq ""} {
-    return [list "" "" "" ""]
+  # A path found is only valid until the next search, so it is reported at once
+  set reports [dict create]
+  dict for {port entry} $worst {
+    lassign $entry slack end
+    dict set reports $port [list $slack [path_report $end]]
   }
-  # The worst path of another group may be a bounded crossing, which the model leaves out
-  if {$excepted && [lindex $worst 3] eq ""} {
-    lset worst 3 exception
+
+  # Each endpoint keeps only its own worst path, so an input whose registers also see another port may have
+  # lost its worst path there. The port's own slack shows it, and such a port is timed again on its own.
+  set again 0
+  foreach port $ports {
+    set name [get_full_name $port]
+    set slack [get_property $port slack_${delay}_$edge]
+    set timed [expr {[string is double -strict $slack] && $slack < 1e29}]
+    if {[dict exists $reports $name] ? abs([lindex [dict get $reports $name] 0] - $slack) < 1e-3 : !$timed} {
+      continue
+    }
+    incr again
+    dict unset reports $name
+    set worst ""
+    foreach end [find_timing_paths $option $port -path_delay $delay -group_path_count 1] {
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst ne ""} {
+      dict set reports $name [list [get_property $worst slack] [path_report $worst]]
+    }
   }
-  return [lrange $worst 1 end]
+  puts "$kind $edge: [dict size $reports] ports with a path, $again timed one at a time ([clock format [clock seconds] -format %T])"
+  dict map {name entry} $reports {lindex $entry 1}
 }
 
-# {slack figure clock cause endpoint} of one path report
+proc path_report {end} {
+  with_output_to_variable text [list sta::report_path_end $end]
+  string range $text [string first "Startpoint: " $text] end
+}
+
+# {figure clock cause} of one path report; figure "" when the report gives none
 proc report_figure {report port kind} {
-  regexp {^(\S+)} $report -> start
-  regexp {Endpoint: (\S+)} $report -> end
   set clock ""
   if {$kind in {setup hold}} {
     regexp {Endpoint: \S+\s*\([^)]*clocked by (\S+)\)} $report -> clock
   } else {
-    regexp {^\S+\s*\([^)]*clocked by (\S+)\)} $report -> clock
+    regexp {Startpoint: \S+\s*\([^)]*clocked by (\S+)\)} $report -> clock
   }
   set cause ""
   if {[regexp {\m(max_delay|min_delay)\M} $report]} {
-    set cause exception
-  } elseif {[regexp {\(fakeram_256x128\)} $report]} {
-    set cause sram
+    set cause "block path bounded by set_max_delay or set_min_delay"
   }
   set clock_port ""
   if {$clock ne ""} {
@@ -399,7 +397,7 @@ proc report_figure {report port kind} {
     }
   }
   set figure ""
-  if {$cause ne "exception" && $slack ne "" && $at_port ne ""} {
+  if {$cause eq "" && $slack ne "" && $at_port ne ""} {
     switch $kind {
       setup {
         if {$capture ne ""} {
@@ -418,10 +416,10 @@ proc report_figure {report port kind} {
       }
     }
   }
-  if {$slack eq ""} {
-    set slack 1e30
+  if {$figure eq "" && $cause eq ""} {
+    set cause "path report not understood"
   }
-  return [list $slack $figure $clock $cause $end]
+  return [list $figure $clock $cause]
 }
 
 proc port_slew {port side edge} {
@@ -476,9 +474,9 @@ proc hold_scan_enable_at_leaves {sdc_text} {
   return $text
 }
 
-# One mode at one corner, in one of the two passes
+# One mode at one corner
+set started [clock seconds]
 set set $::env(MODELS_SET)
-set pass $::env(MODELS_PASS)
 lassign [split $set _] mode corner
 set model_file $::env(MODELS_LIB_DIR)/culantro_rpl_$set.lib
 
@@ -499,64 +497,16 @@ set ::scan_en_free 0
 set file [open $::env(MODELS_SDC_$mode)]
 set sdc_text [read $file]
 close $file
-set check_ports [expr {$mode eq "shift" ? [concat $ports $scan_ports] : $ports}]
-
-if {$pass eq "ramp"} {
-  # The constraints less the neighbour's driver on the data inputs, which then get a ramp of the slew that the
-  # driver gave them in the first pass. The clocks keep their driver, so that both passes see the same tree.
-  if {![regexp -line {^set_driving_cell (.*) \[all_inputs\]\s*$} $sdc_text -> driver_args] ||
-      [regsub -all -line {^set_driving_cell .*$} $sdc_text {} ramp_text] != 1} {
-    error "$::env(MODELS_SDC_$mode) has no single set_driving_cell line on all inputs"
-  }
-  if {$mode eq "shift"} {
-    set ramp_text [hold_scan_enable_at_leaves $ramp_text]
-  }
-  set ramp_sdc $out_dir/$set.ramp.sdc
-  set file [open $ramp_sdc w]
-  puts $file $ramp_text
-  close $file
-  read_sdc $ramp_sdc
-  set_clock_uncertainty 0 [all_clocks]
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set_driving_cell {*}$driver_args [get_ports $clock_ports]
-  set slews [read_records $out_dir/$set.slews]
-  if {$slews eq ""} {
-    error "$out_dir/$set.slews is missing or unfinished"
-  }
-  foreach record $slews {
-    lassign $record port rise_min rise_max fall_min fall_max
-    foreach {edge side value} [list rise min $rise_min rise max $rise_max fall min $fall_min fall max $fall_max] {
-      set_input_transition -$edge -$side $value [get_ports $port]
-    }
-  }
-  set file [open $out_dir/$set.ramp w]
-  foreach record $slews {
-    set port [lindex $record 0]
-    foreach kind {setup hold} {
-      foreach edge {rise fall} {
-        puts $file [list $port $kind $edge [lindex [block_figure $port $kind $edge] 0]]
-      }
-    }
-  }
-  puts $file end
-  close $file
-  exit 0
-}
-
 if {$mode eq "shift"} {
-  set driver_sdc $out_dir/$set.driver.sdc
-  set file [open $driver_sdc w]
+  set shift_sdc $out_dir/$set.sdc
+  set file [open $shift_sdc w]
   puts $file [hold_scan_enable_at_leaves $sdc_text]
   close $file
-  read_sdc $driver_sdc
+  read_sdc $shift_sdc
 } else {
   read_sdc $::env(MODELS_SDC_$mode)
 }
+
 # The block's hold margin at its ports, as sign-off times it (with the clock uncertainty), for the integration notes
 set margins {}
 foreach {side option} {inputs -from outputs -to} {
@@ -575,6 +525,8 @@ set file [open $model_file]
 set model [read $file]
 close $file
 set templates [read_templates $model]
+set model_pins [model_pins $model]
+unset model
 
 # The model's delay arcs are nominal, and the top derates them as cell delays, so they are compared after the
 # mode's own cell derate. Its setup and hold constraints already hold the derated paths.
@@ -583,20 +535,65 @@ foreach {all side value} [regexp -all -inline -line {^\s*set_timing_derate\s+-(e
   dict set derate [expr {$side eq "late" ? "max" : "min"}] $value
 }
 
+# Data ports: every port but the clocks' own
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs $port
+  }
+}
+set data_ports [dict create]
+foreach port [lsort -dictionary [lmap port [concat $inputs $outputs] {get_full_name $port}]] {
+  dict set data_ports $port [get_property [get_ports $port] direction]
+}
+
+set report_options {-format full_clock_expanded -digits 3}
+sta::parse_report_path_options check_models report_options full 0
+set reports [dict create]
+foreach kind {setup hold max min} {
+  foreach edge {rise fall} {
+    dict set reports $kind $edge [worst_paths [expr {$kind in {setup hold} ? $inputs : $outputs}] $kind $edge]
+  }
+}
+
 # records: {port direction kind edge clock model block cause}
 set records {}
-set slews {}
-foreach port $check_ports {
-  set direction [get_property [get_ports $port] direction]
-  set arcs [pin_arcs $model $templates $port]
-  set kinds [expr {$direction eq "input" ? {setup hold} : {max min}}]
-  if {$direction eq "input"} {
-    lappend slews [list $port [port_slew $port min rise] [port_slew $port max rise] [port_slew $port min fall] \
-      [port_slew $port max fall]]
+foreach port [lsort -dictionary [dict keys $model_pins]] {
+  if {![dict exists $data_ports $port] && $port ni $clock_ports} {
+    lappend records [list $port - port - "" "" "" "model pin without a port"]
   }
-  foreach kind $kinds {
+}
+set clock_slews [dict create]
+dict for {port direction} $data_ports {
+  if {[dict exists $model_pins $port]} {
+    set body [dict get $model_pins $port]
+    set arcs [pin_arcs $body $templates]
+  } else {
+    set body ""
+    set arcs {}
+    lappend records [list $port $direction port - "" "" "" "no pin in the model"]
+  }
+  foreach kind [expr {$direction eq "input" ? {setup hold} : {max min}}] {
     foreach edge {rise fall} {
-      lassign [block_figure $port $kind $edge] block clock cause endpoint
+      set block ""
+      set clock ""
+      set cause ""
+      if {[dict exists $reports $kind $edge $port]} {
+        lassign [report_figure [dict get $reports $kind $edge $port] $port $kind] block clock cause
+      }
       set model_value ""
       set clock_port ""
       if {$clock ne ""} {
@@ -620,13 +617,16 @@ foreach port $check_ports {
       if {$clock_port ne ""} {
         # Setup and the early output see the early clock, hold and the late output the late one
         set clock_side [expr {$kind in {setup min} ? "min" : "max"}]
-        set point [dict create related_pin_transition [port_slew $clock_port $clock_side rise] \
-          input_net_transition [port_slew $clock_port $clock_side rise]]
+        if {![dict exists $clock_slews $clock_port $clock_side]} {
+          dict set clock_slews $clock_port $clock_side [port_slew $clock_port $clock_side rise]
+        }
+        set clock_slew [dict get $clock_slews $clock_port $clock_side]
+        set point [dict create related_pin_transition $clock_slew input_net_transition $clock_slew]
         if {$direction eq "input"} {
           dict set point constrained_pin_transition [port_slew $port [expr {$kind eq "setup" ? "max" : "min"}] $edge]
         } else {
           dict set point total_output_net_capacitance \
-            [expr {[pin_capacitance $model $port] + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] max]]}]
+            [expr {[pin_capacitance $body] + [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] max]]}]
         }
         if {[catch {model_figure $arcs $clock_port $kind $edge $point} model_value]} {
           set cause "model table: $model_value"
@@ -640,13 +640,11 @@ foreach port $check_ports {
   }
 }
 
-set file [open $out_dir/$set.slews w]
-puts $file [join [concat $slews end] \n]
-close $file
-set file [open $out_dir/$set.driver w]
+set file [open $out_dir/$set.records w]
 puts $file [list "model check $mode $corner: [file tail $model_file] against the routed netlist with\
- [file tail $::env(MODELS_SPEF_DIR)]/$corner.spef (ps); output delays of the model times the cell derate\
- (late [dict get $derate max], early [dict get $derate min]); worst hold slack at the ports with the clock\
- uncertainty: [join $margins {, }]"]
+ [file tail $::env(MODELS_SPEF_DIR)]/$corner.spef (ps), at every data port; output delays of the model times the\
+ cell derate (late [dict get $derate max], early [dict get $derate min]); worst hold slack at the ports with the\
+ clock uncertainty: [join $margins {, }]"]
 puts $file [join [concat $records end] \n]
 close $file
+puts "$set: [llength $records] records in [expr {[clock seconds] - $started}] s"

@@ -272,34 +272,55 @@ MODELS_SETS ?= $(VIEW_SETS)
 MODELS_JOBS ?= 2
 MODELS_THREADS ?= 2
 
-# $(1) output folder, $(2) folder of the models, $(3) mode and corner sets
+# $(1) output folder, $(2) folder of the models, $(3) mode and corner sets, $(4) folder of the parasitics
 models_run = MODELS_DIR=$(abspath $(1)) MODELS_LIB_DIR=$(abspath $(2)) MODELS_SETS="$(3)" \
-    MODELS_NETLIST=$(abspath $(VIEWS_DIR)/culantro_rpl.v) MODELS_SPEF_DIR=$(abspath $(MODELS_SPEF_DIR)) \
+    MODELS_NETLIST=$(abspath $(VIEWS_DIR)/culantro_rpl.v) MODELS_SPEF_DIR=$(abspath $(4)) \
     MODELS_SDC_func=$(abspath $(FUNC_SDC)) MODELS_SDC_shift=$(abspath $(SHIFT_SDC)) \
     MODELS_JOBS=$(MODELS_JOBS) MODELS_THREADS=$(MODELS_THREADS) $(OPENROAD) -no_init -threads 1 -exit flow/check_models.tcl
 
 check-models: flow/check_models.tcl
 	@mkdir -p $(MODELS_DIR)
 	@rm -f $(MODELS_DIR)/report.txt
-	@status=0; $(call models_run,$(MODELS_DIR),$(VIEWS_DIR),$(MODELS_SETS)) > $(MODELS_DIR)/check.log 2>&1 || status=$$?; \
+	@status=0; $(call models_run,$(MODELS_DIR),$(VIEWS_DIR),$(MODELS_SETS),$(MODELS_SPEF_DIR)) > $(MODELS_DIR)/check.log 2>&1 || status=$$?; \
 	    cat $(MODELS_DIR)/report.txt || status=1; \
 	    echo "check-models: exit $$status, tables in $(MODELS_DIR)/report.txt, log $(MODELS_DIR)/check.log"; \
 	    exit $$status
 
-# The bad inputs: the SS functional model with the late clock-to-output arc of phy_tx_data[0] at 0.9, and the SS
-# shift model without the arcs of tl_tx_data[0], a port whose registers sit behind a clock gate
-test-check-models: flow/check_models.tcl tests/cases/model_arc_scaled.py tests/cases/model_arc_dropped.py
-	@mkdir -p $(MODELS_DIR)/cases/models
-	python3 tests/cases/model_arc_scaled.py $(VIEWS_DIR)/culantro_rpl_func_SS.lib $(MODELS_DIR)/cases/models/culantro_rpl_func_SS.lib
-	python3 tests/cases/model_arc_dropped.py $(VIEWS_DIR)/culantro_rpl_shift_SS.lib $(MODELS_DIR)/cases/models/culantro_rpl_shift_SS.lib
-	@if $(call models_run,$(MODELS_DIR)/cases,$(MODELS_DIR)/cases/models,func_SS shift_SS) > $(MODELS_DIR)/cases/check.log 2>&1; then \
-	  echo "check-models passed models with a scaled and a dropped arc" >&2; exit 1; \
+# The bad inputs, in one run of two sessions: the SS functional model with the late clock-to-output arc of
+# phy_tx_data[0] at 0.9, the SS shift model without the arcs of tl_tx_data[0], a port whose registers sit behind a
+# clock gate, and the SS extraction with the wire of phy_rx_data[31] lengthened, which both sessions read
+MODELS_CASES_DIR := $(MODELS_DIR)/cases
+test-check-models: flow/check_models.tcl tests/cases/model_arc_scaled.py tests/cases/model_arc_dropped.py \
+    tests/cases/model_pin_wire.py
+	@mkdir -p $(MODELS_CASES_DIR)/models $(MODELS_CASES_DIR)/parasitics
+	@rm -f $(MODELS_CASES_DIR)/report.txt
+	python3 tests/cases/model_arc_scaled.py $(VIEWS_DIR)/culantro_rpl_func_SS.lib $(MODELS_CASES_DIR)/models/culantro_rpl_func_SS.lib
+	python3 tests/cases/model_arc_dropped.py $(VIEWS_DIR)/culantro_rpl_shift_SS.lib $(MODELS_CASES_DIR)/models/culantro_rpl_shift_SS.lib
+	python3 tests/cases/model_pin_wire.py $(MODELS_SPEF_DIR)/SS.spef $(MODELS_CASES_DIR)/parasitics/SS.spef
+	@if $(call models_run,$(MODELS_CASES_DIR),$(MODELS_CASES_DIR)/models,func_SS shift_SS,$(MODELS_CASES_DIR)/parasitics) \
+	    > $(MODELS_CASES_DIR)/check.log 2>&1; then \
+	  echo "check-models passed models with a scaled and a dropped arc and a port with a long wire" >&2; exit 1; \
 	fi
-	@grep -E '^phy_tx_data\[0\] +max .*FAIL' $(MODELS_DIR)/cases/report.txt | sed 's/^/arc_scaled: failed as expected: /' | grep . \
+	@grep -E '^phy_tx_data\[0\] +max .*FAIL' $(MODELS_CASES_DIR)/report.txt | sed 's/^/arc_scaled: failed as expected: /' | grep . \
 	  || { echo "check-models failed, but not on the scaled arc" >&2; exit 1; }
-	@grep -E '^tl_tx_data\[0\] +(setup|hold) .*FAIL: no model arc' $(MODELS_DIR)/cases/report.txt \
+	@grep -E '^tl_tx_data\[0\] +(setup|hold) .*FAIL: no model arc' $(MODELS_CASES_DIR)/report.txt \
 	  | sed 's/^/arc_dropped: failed as expected: /' | grep . \
 	  || { echo "check-models failed, but not on the dropped arc" >&2; exit 1; }
+	@grep -E '^phy_rx_data\[31\] +setup .*FAIL' $(MODELS_CASES_DIR)/report.txt | sed 's/^/pin_wire: failed as expected: /' | grep . \
+	  || { echo "check-models failed, but not on the long pin wire" >&2; exit 1; }
+
+# hold buffers of the routed block by cause: shift-link skew, port register lateness, input pin wire
+MEASURE_DIR ?= $(BUILD)/checks/measure_hold
+.PHONY: measure-hold
+measure-hold: flow/measure_hold.tcl
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(MEASURE_DIR)/report.txt
+	MEASURE_NETLIST=$(abspath $(VIEWS_DIR)/culantro_rpl.v) MEASURE_DEF=$(abspath $(VIEWS_DIR)/culantro_rpl.def) \
+	  MEASURE_SPEF_DIR=$(abspath $(SIGNOFF_OUT)/parasitics) MEASURE_SDC=$(abspath $(FUNC_SDC)) \
+	  MEASURE_CHAINS=$(abspath $(ROUTED_CHAINS)) MEASURE_OUT=$(abspath $(MEASURE_DIR)) \
+	  $(OPENROAD) -no_init -threads 2 -exit flow/measure_hold.tcl > $(MEASURE_DIR)/measure.log 2>&1 \
+	  || { grep '^FAIL' $(MEASURE_DIR)/measure.log || echo "FAIL measure-hold: the session stopped, see $(MEASURE_DIR)/measure.log"; exit 1; }
+	@cat $(MEASURE_DIR)/report.txt
 
 # hand-off views: Liberty models and resolved SDC by mode and corner, LEF abstract, netlist, SPEF, DEF, GDS
 VIEWS_DIR := $(BUILD)/views
