@@ -122,11 +122,12 @@ signoff-revision: $(RTL_FILES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) scan-check NETLIST=$(LAYOUT_BUILD)/final.v CHAINS=$(LAYOUT_BUILD)/scan_chains.txt || status=1; \
+	$(MAKE) scan-check NETLIST=$(LAYOUT_BUILD)/final.v CHAINS=$(ROUTED_CHAINS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clocks CLOCKS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen FROZEN_STAGE=final || status=1;) \
 	$(MAKE) -j 6 views-revision VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) check-pins test-check-pins || status=1; \
-	$(MAKE) check-models test-check-models || status=1; \
+	$(MAKE) check-models || status=1; \
+	$(MAKE) test-check-models || status=1; \
 	exit $$status

@@ -11,7 +11,7 @@ target              database               step
 ``floorplan``       ``2_floorplan``        outline, macros, pins, taps, power grid, scan flops
 ``place-global``    ``3_global``           global placement, scan chains, placed netlist
 ``place``           ``3_place``            repair, legal placement, congestion, picture
-``cts``             ``4_cts``              clock trees, SRAM clocks, setup and hold repair
+``cts``             ``4_cts``              clock trees, SRAM clocks, chain order, repair
 ``global-route``    ``5_1_grt``            global route and repair on routed wires
 ``route``           ``5_2_route``          detailed route, antenna check
 ``fill``            ``5_3_fill``           filler cells, supply connections
@@ -225,6 +225,20 @@ are removed. The order is written to ``build/layout/scan_chains.txt``, and the s
 ``build/layout/3_global.v``, which CI checks for equivalence with the RTL and shifts through every
 chain. On the synthesized netlist 37 core chains hold 394 flops and one holds 364, and the ring
 chains hold 100 each.
+
+Once the clock tree is built, each chain is ordered again with the same flops and ports. A shift
+link needs hold delay when the capturing flop's late clock comes after the launching flop's early
+clock by more than the link's own delay, and between flops on different branches of the tree the
+5% derates on the unshared part of both clock paths count in full. In release 1.0, where the
+chains followed location alone, one link in five carried hold buffers (3,332 buffers in the base),
+none of them between two flops on the same leaf buffer (run r38). The new order walks the tree
+from the root: the flops of one leaf buffer stay together, taken nearest first, and the branches
+below a node go from the latest mean clock arrival to the earliest, so that a link leaves a branch
+only for one that is clocked earlier. A synchronizer's first stage is still never left last, and
+the scan-out buffer moves to the new last flop. Links that come out long get their buffers from the
+slew repair that follows. The order is written to
+``build/layout/4_cts_scan_chains.txt``, which the sign-off scan check reads with the routed
+netlist.
 
 Placement
 ---------

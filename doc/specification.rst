@@ -304,7 +304,8 @@ Test and clock gating
 Every flop is scanned. The core domain carries 38 chains on ``clk`` of at most
 450 flops (a budget of 17,100), and the ring domain has two chains on
 ``ring_clk``, so no chain mixes clocks. Scan flops are swapped in after the
-floorplan, and chains are stitched by location after a first global placement.
+floorplan, chains are stitched by location after a first global placement,
+and they are ordered along the clock tree once it is built.
 
 Registers with an enable (skid entries, stamp stage, merge register, queue
 entries, beat-0 hold, TL receive buffer) are gated through ``rpl_clock_gate``,
@@ -378,10 +379,76 @@ The standard-cell area is 5,989 um2, or 7,092 um2 with every flop counted as
 its scan twin, close to the plan's 7,050 um2.
 
 ``READ_AHEAD_BEATS`` = 2 gives 30,836 cells and 14,095 flops. The placed and
-routed block at 3 holds about 44,000 cells (runs r05 and later in the run
-table), and 2 would take it about 2,000 further from the planned 48,000, so
-we keep 3. Throughput and the replay bound are the same at both values, as
-the testbench measures.
+routed block at 3 holds about 42,000 cells, and 2 would take it about 2,000
+further, so we keep 3. Throughput and the replay bound are the same at both
+values, as the testbench measures.
+
+The plan's 48,000 placed cells was an estimate. The routed blocks of run r40
+(``make cell-breakdown``) hold 41,698 cells in the base and 42,072 in the final
+revision, against 44,586 and 44,654 in release 1.0 (run r37), which stitched
+the scan chains by location alone and so spent 3,332 and 3,798 hold buffers on
+shift links.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - base
+     - final
+   * - logic from synthesis
+     - 17,204
+     - 17,078
+   * - logic rebuilt by repair
+     - 165
+     - 266
+   * - flops
+     - 15,143
+     - 15,212
+   * - clock gates
+     - 106
+     - 106
+   * - clock tree buffers (with the SRAM clock buffers)
+     - 906
+     - 755
+   * - hold buffers
+     - 3,093
+     - 3,512
+   * - repair buffers
+     - 5,025
+     - 5,083
+   * - port and scan-out buffers
+     - 56
+     - 60
+   * - placed cells
+     - 41,698
+     - 42,072
+
+The hold buffers sit mostly at the ports, in the two streets next to the
+transmit and receive pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers
+     - base
+     - final
+   * - on input paths (street 1, street 4)
+     - 2,471 (1,024, 1,360)
+     - 2,444 (1,179, 1,102)
+   * - on functional paths
+     - 564
+     - 977
+   * - on shift links
+     - 58
+     - 91
+
+An input needs about 25 ps between its pin and its register at the fast
+corner, because its hold check launches at the mean clock arrival with a
+minimum input delay of 0 and captures at the register's late clock, with 8 ps
+of uncertainty and the 5 ps repair margin. In the final revision 631 of the
+functional hold buffers sit on the SRAMs' read data into the read-path queue
+(341 in release 1.0), where the SRAM clocks lead the registers by about 50 ps.
+In the base the functional ones are spread over many short paths.
 
 Outline
 -------

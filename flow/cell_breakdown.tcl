@@ -39,7 +39,7 @@ set kinds {
   clock_gates  1 {[regexp {^ICG} $master]}
   clock_tree   1 {[is_buffer $master] && [on_clock_net $inst]}
   hold         1 {[regexp {^hold\d+$} $name]}
-  repair       1 {[regexp {^(rebuffer|load_slew|split)\d+$} $name]}
+  repair       1 {[regexp {^(rebuffer|load_slew|split|wire)\d+$} $name]}
   port_buffers 1 {[regexp {^(port_buffer\d+|scan_out_buffer_\d+)$} $name]}
   ties         1 {[regexp {^TIE} $master]}
   macros       0 {$type eq "BLOCK"}

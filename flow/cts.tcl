@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 # Clock latency of a pin at a corner, midway between early and late, in ps
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk arrival at $pin: $text"
+  if {![regexp {\((?:clk|ring_clk) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin: $text"
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -155,6 +155,13 @@ foreach sram $srams {
   incr index
 }
 close $report
+detailed_placement
+
+# scan chains in clock order
+estimate_parasitics -placement
+reorder_scan_chains $build/scan_chains.txt $build/4_cts_scan_chains.txt fast
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # timing repair behind the tree

@@ -30,6 +30,7 @@ proc routed_state {} {
   set violations [regexp -all {VIOLATED} $limits]
   functional_mode
   set setup [sta::worst_slack -max]
+  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
   puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins over their limits" $setup $hold $violations]
   return [expr {$setup < 0 || $hold < 0 || $violations > 0}]
 }
@@ -62,5 +63,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   save_stage 6_eco
 }
 if {!$clean && [routed_state]} {
+  write_db $build/6_eco_failed.odb
   error "the ECO left setup, hold or limit violations after $rounds rounds"
 }

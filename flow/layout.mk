@@ -88,10 +88,15 @@ $(LAYOUT_BUILD)/3_place.odb: $(LAYOUT_BUILD)/3_place.sha256
 cts: $(LAYOUT_BUILD)/4_cts.odb
 
 $(LAYOUT_BUILD)/4_cts.sha256: $(LAYOUT_BUILD)/3_place.odb FORCE
-	$(call layout_stamp,$(LAYOUT_BUILD)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_COMMON) flow/cts.tcl)
+	$(call layout_stamp,$(LAYOUT_BUILD)/3_place.odb $(LAYOUT_BUILD)/scan_chains.txt $(FUNC_SDC) $(SHIFT_SDC) \
+	    $(LAYOUT_COMMON) flow/cts.tcl flow/scan.tcl)
 
 $(LAYOUT_BUILD)/4_cts.odb: $(LAYOUT_BUILD)/4_cts.sha256
 	$(call layout_stage,flow/cts.tcl,4_cts)
+
+# chains in their order along the clock tree, as the routed block has them
+ROUTED_CHAINS := $(LAYOUT_BUILD)/4_cts_scan_chains.txt
+$(ROUTED_CHAINS): $(LAYOUT_BUILD)/4_cts.odb
 
 # global route and its repairs
 global-route: $(LAYOUT_BUILD)/5_1_grt.odb
