@@ -268,6 +268,14 @@ final     shift FF   156       6        6, 42.41 ps           pass
 
 The check passes on every set of both revisions.
 
+The check has since been made strict (Own checks, section Pin file and timing model checks): it
+compares every data port, 4,233 a set, and a figure outside the bounds fails whatever its cause.
+Run on release 1.0's models it fails every set of both revisions, 2,910 figures at SS in the base
+and 3,482 in the final, all at inputs: the worst hold constraints are 55.4 ps (``phy_rx_data[33]``,
+base) and 57.5 ps (``tl_tx_data[999]``, final) below the block's at SS, on pins with up to 32 fF of
+wire to their first cell. The figures above therefore understate the optimism of the 1.0 models at
+the long-wired inputs, and a top that uses them must time hold flat at the bus inputs.
+
 What the comparison shows, and what the top should do about it:
 
 * The outputs' clock-to-output delays agree with the block within 2.2 ps in both revisions. On
@@ -333,5 +341,7 @@ file                                      content
 ``culantro_rpl.gds``                      layout with the kit's cells, the SRAMs as empty cells
 ========================================  ===========================================================
 
-The scan chain order is ``scan_chains.txt`` in ``build/layout`` and ``build/final/layout``. The model
+The scan chain order of release 1.0 is ``scan_chains.txt`` in ``build/layout`` and
+``build/final/layout``; since run r40 the layout orders the chains again along the clock tree and
+writes the routed order to ``4_cts_scan_chains.txt`` beside it. The model
 check's full tables are in ``build/checks/models`` and ``build/final/checks/models`` (``check.log``).

@@ -42,3 +42,12 @@ r34,"base and final as r33, port buffers on outputs, views from sign-off's extra
 r35,"base and final from d25c81a (port buffers, ECO up to six rounds)",309.744x88.290,signoff+release,26.1,0.0,5.8,0,0,44586,44.0,12228,"make release on a clean clone with --record: SIGNOFF PASS on both and signoff run --release PASS on both (final +23.1 ps, hold +6.3 ps, 44,654 cells); all own checks pass except check-models on the final revision's shift models (ring_rst_n 75 ps pessimistic); exit 2","find why the final shift model keeps the functional ring_rst_n path; release 1.0 then"
 r36,"base and final from 79a681f (model check: shift reference with clock gates open)",309.744x88.290,signoff,,,,0,0,,44.0,420,"stopped in the base's sign-off when the shift reference's mean-arrival registers were found chosen with the gates closed; no results","hold scan_en at the leaves before the SDC is read (b74853f)"
 r37,"base and final from b74853f (model check fixed)",309.744x88.290,signoff+release,26.1,0.0,5.8,0,0,44586,44.0,9849,"make release on a clean clone with --record: SIGNOFF PASS on both and signoff run --release PASS on both (final +23.1 ps, hold +6.3 ps, 44,654 cells); every own check passes on both, check-models all six sets of each; layouts equal r35's; exit 0","release 1.0"
+r38,"views of r37 (release 1.0), both revisions",309.744x88.290,measurement,,,,,,44586,44.0,,"make measure-hold: 3,345 and 3,811 hold buffers on shift links, none between flops of one leaf buffer; input registers -5 to 14 ps from the mean at FF; input pin wires up to 32 fF; the model check on every port fails 2,910 and 3,482 figures at SS","chains along the clock tree (r39a); pin buffers and earlier input clocks tried (r39b to r39g)"
+r39a,"base and final as r37, chains ordered along the clock tree",309.744x88.290,final+gds,10.3,0.0,7.3,0,0,41698,44.0,,"shift-link hold buffers 58 and 91 (r37: 3,332 and 3,798); ECO closes both revisions (+10.3 and +10.1 ps)","adopted (r40)"
+r39b,"as r39a, BUFx2 fixed at every input pin",309.744x88.290,eco,-131.7,,,,,,,,"port hold buffers at global route 2,028 (2,427 without); ECO at -131.7 ps after round 1, 3,582 router violations in round 2","stopped; resizable pin buffer (r39c)"
+r39c,"as r39a, BUFx2 at every input pin, sizable",309.744x88.290,global route,-275.8,,,,,,,,"repair sized pin buffers down to HB1xp67 delay cells; 751 port and 2,043 functional hold buffers","BUFx4f fixed (r39d)"
+r39d,"as r39a, BUFx4f fixed at every input pin",309.744x88.290,eco,-74.4,,7.4,,,43491,,,"base closed and passed sign-off but the record; final ECO ended at -74.4 ps after six rounds, -50.7 ps with delay cells barred from slew and setup repair (phy_tx_ready)","pin buffers on buses and scan inputs only (r39e)"
+r39e,"as r39a, BUFx4f at bus and scan input pins",309.744x88.290,eco,-133.9,,,,,,,,"base -133.9 ps with delay cells barred in the ECO; without, both revisions' ECO rounds drifted to -366 and -421 ps","sizable pin buffers, delay cells for hold only (r39f)"
+r39f,"as r39a, BUFx4f at every input pin, sizable, delay cells for hold repair only",309.744x88.290,eco,-351.9,,,,,,,,"899 and 961 pins over their limits when the ECO started","stopped; no pin buffers"
+r39g,"as r39b, bus input registers clocked earlier",309.744x88.290,global route,,,,,,,,,"input registers -10 ps from the mean at FF; port hold buffers 2,028 to 990, functional 872 to 1,924, total 2,978 to 2,996","not adopted"
+r40,"base and final as r37 synthesized, chains along the clock tree (flow of this record)",309.744x88.290,signoff,17.8,0.0,7.3,0,0,41698,44.0,,"make signoff --record in a working copy: SIGNOFF PASS on both (final +31.9 ps, hold +7.2 ps, 42,072 cells); own checks pass except check-models (2,651 and 2,645 figures at SS, worst 53.6 and 57.2 ps at long-wired inputs); shift-link hold buffers 58 and 91","hold buffer recovery on the routed block; chain order weighing link length; release 1.1"
