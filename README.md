@@ -10,7 +10,7 @@ in-order flits to the transaction layer. It is one flat block in ASAP7 at
 
 ![Base revision, placed and routed](doc/layout.png)
 
-The picture is the base revision routed by run r37, drawn by `flow/picture.tcl` with the wires,
+The picture is the base revision routed by run r40, drawn by `flow/picture.tcl` with the wires,
 grid and fillers hidden, so the eight SRAMs (green), the four logic streets and the placed cells
 show; it is reduced to 800 pixels. The final revision's picture is `doc/layout_final.png`.
 
@@ -20,8 +20,9 @@ built the base and then the final revision from the RTL to GDS. Each ended in SI
 (`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), every own check passed on both
 (reset X-check, scan shift, floorplan, clocks, pin file and its bad inputs, timing models and their
 bad inputs, for the final revision the frozen macros and grid), and then `signoff run --release`
-passed on both configurations with nothing open; `make` exited 0. The figures below are from that
-run; `runs/signoff.csv` holds its record, and the run record (runs, section r37) its closing lines.
+passed on both configurations with nothing open; `make` exited 0. The table of targets below is
+from that run, whose sign-off record is `runs/signoff.csv` at commit `f23274c`; the run record
+(runs, section r37) has its closing lines.
 What the top level needs to place the block, and the list of hand-off files of each revision with
 the target that writes them, are in [Integration](doc/integration.rst).
 
