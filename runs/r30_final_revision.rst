@@ -48,14 +48,14 @@ After the tree and at global route, setup is now repaired with ``scan_en`` at
 0 and hold with it free, so that the shift links still get their hold
 buffers. From the r30 placement:
 
-=============  ===================  ===================
-stage          final (ps)           base, same flow (ps)
-=============  ===================  ===================
-clock tree     +42.8                
-global route   -108.4, TNS -121.6   -59.7, TNS -1,144.6
-ECO            -121.6, -32.7, +12.2  -82.1, +9.2, +11.0
-final report   +12.2                +11.0
-=============  ===================  ===================
+=============  ======================  ======================
+stage          final (ps)              base, same flow (ps)
+=============  ======================  ======================
+clock tree     +42.8
+global route   -108.4, TNS -121.6      -59.7, TNS -1,144.6
+ECO            -121.6, -32.7, +12.2    -82.1, +9.2, +11.0
+final report   +12.2                   +11.0
+=============  ======================  ======================
 
 Global route is worse at its worst end but its TNS is a third of r30's, and the
 ECO converged on both revisions. A sign-off run on the r31 final revision
