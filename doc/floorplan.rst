@@ -297,6 +297,16 @@ After the tree, ``::clock_tree_built`` is set and the constraints are read again
 budgets count from the tree's mean arrival. Setup and then hold (margin 5 ps) are repaired with both
 corners loaded (SS and FF libraries of all three thresholds, the SRAM's one view in both).
 
+Hold repair, here and in the later stages, takes its 5 ps margin as added hold uncertainty on both
+clocks and runs with a repair margin just under zero. Given the margin directly, the router's hold
+repair also pads ends that already meet it by a little: at global route in run r40 it added 1,339
+hold buffers for the 6 ends that missed the margin, 941 of them on input paths, and the routed
+inputs with hold buffers kept 14.5 ps of hold slack at FF or more, 32.4 ps at the median. The
+constraints are read again after each repair, which restores the uncertainty of 8 ps. The delay
+cells (HB1xp67 to HB4xp67) are barred from slew and setup repair and freed for hold repair only,
+because slew repair in the ECO took them as buffers, and one behind a long routed wire cost 212 ps
+(run r41).
+
 The flow reads the functional constraints with ``::scan_en_free`` set, from placement on. With
 ``scan_en`` held at 0 the repairs leave its net alone, and placement had built it as a string of
 inverters with 490 ps edges at the ``SE`` pins (run r08). Free, it gets a buffer tree within the

@@ -178,7 +178,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 shift_paths_free
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

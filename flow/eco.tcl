@@ -53,7 +53,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   functional_mode
   repair_timing -setup -setup_margin $setup_margin
   shift_paths_free
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1

@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 shift_paths_free
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 buffer_logic_ports
 detailed_placement
 check_placement -verbose

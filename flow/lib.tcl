@@ -34,6 +34,7 @@ proc load_stage {name} {
   global build
   read_slow_liberty
   read_db $build/$name.odb
+  bar_delay_cells
 }
 
 # A stage that repairs hold sees both corners
@@ -43,6 +44,13 @@ proc load_stage_corners {name} {
   read_corner_liberty SS slow
   read_corner_liberty FF fast
   read_db $build/$name.odb
+  bar_delay_cells
+}
+
+# Delay cells are for hold repair only. Slew repair in the ECO took them as buffers, and behind a long routed
+# wire one HB1xp67 cost 212 ps (run r41).
+proc bar_delay_cells {} {
+  set_dont_use [get_lib_cells */HB*]
 }
 
 proc save_stage {name} {
@@ -168,4 +176,21 @@ proc shift_paths_free {} {
   set ::scan_en_free 1
   unset_case_analysis [get_ports scan_en]
   read_sdc $::func_sdc
+}
+
+# Hold repair reaches its margin through the clocks' hold uncertainty, with a repair margin just under zero.
+# With a margin above zero the router's repair also pads ends that already meet it narrowly, which at global
+# route added 1,339 hold buffers for the 6 ends that missed it (run r40, base). The next read_sdc restores the
+# uncertainty.
+proc repair_hold {} {
+  set file [open $::func_sdc]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -hold (\S+) } $text -> uncertainty]} {
+    error "$::func_sdc has no hold uncertainty"
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $::hold_margin}] [all_clocks]
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin -0.01
+  bar_delay_cells
 }
