@@ -332,13 +332,18 @@ run time                          27 s (run r26)
 Routing
 -------
 
-``flow/global_route.tcl`` routes on M2 to M7 (clocks on M4 to M7), repairs setup
-and then hold on the routed wires, gives every port that meets logic other than a buffer or an inverter a buffer of
-its own (14 in run r08, kept by ``set_dont_touch``), legalizes and routes all nets again. Keeping the
-routes of the untouched nets instead held the repaired timing but left the detailed router over
-5,000 markers (run r07), so the stage routes everything again and leaves the last repair to the ECO
-stage. ``flow/route.tcl`` runs the detailed router and the antenna check, ``flow/fill.tcl`` fills
-every row gap with FILLER and FILLERxp5 cells of all three thresholds and connects the supplies.
+``flow/global_route.tcl`` routes on M2 to M7 (clocks on M4 to M7), repairs the slew and capacitance
+limits, setup and then hold on the routed wires, gives every port that meets logic other than a
+buffer or an inverter a buffer of its own (14 in run r08, kept by ``set_dont_touch``), legalizes and
+routes all nets again. Keeping the routes of the untouched nets instead held the repaired timing but
+left the detailed router over 5,000 markers (run r07), so the stage routes everything again and
+leaves the last repair to the ECO stage. The limits are repaired there because the routes of the
+long input nets go round the SRAMs and break slew limits that placement did not see. Left to the
+ECO, they had 70 (base) and 59 (final) routed nets buffered in its first round, and the ECO's
+repairs time new nets as straight wires, which the router then takes round the SRAMs again: in run
+r41 one round took a path from -5.9 to -179.3 ps. ``flow/route.tcl`` runs the detailed router and
+the antenna check, ``flow/fill.tcl`` fills every row gap with FILLER and FILLERxp5 cells of all
+three thresholds and connects the supplies.
 
 The TL transmit wires of SRAMs 3 to 7 run east from their pins, which lie west of x = 77 um, over
 SRAMs 1 and 2, where M6 is the only horizontal layer, and into the foot of street 2. On the first

@@ -14,6 +14,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair
+# Limits first. The routes of the long input nets go round the SRAMs and break slew limits that placement did
+# not see, and left to the ECO they had 70 (base) and 59 (final) routed nets buffered in its first round (run r41).
+shift_paths_free
+estimate_parasitics -global_routing
+repair_design
 functional_mode
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
