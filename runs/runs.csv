@@ -51,3 +51,9 @@ r39e,"as r39a, BUFx4f at bus and scan input pins",309.744x88.290,eco,-133.9,,,,,
 r39f,"as r39a, BUFx4f at every input pin, sizable, delay cells for hold repair only",309.744x88.290,eco,-351.9,,,,,,,,"899 and 961 pins over their limits when the ECO started","stopped; no pin buffers"
 r39g,"as r39b, bus input registers clocked earlier",309.744x88.290,global route,,,,,,,,,"input registers -10 ps from the mean at FF; port hold buffers 2,028 to 990, functional 872 to 1,924, total 2,978 to 2,996","not adopted"
 r40,"base and final as r37 synthesized, chains along the clock tree (flow of this record)",309.744x88.290,signoff,17.8,0.0,7.3,0,0,41698,44.0,,"make signoff --record in a working copy: SIGNOFF PASS on both (final +31.9 ps, hold +7.2 ps, 42,072 cells); own checks pass except check-models (2,651 and 2,645 figures at SS, worst 53.6 and 57.2 ps at long-wired inputs); shift-link hold buffers 58 and 91","hold buffer recovery on the routed block; chain order weighing link length; release 1.1"
+r41a,"base and final as r40, hold repair without padding",309.744x88.290,eco,10.7,0.0,6.7,0,0,40686,44.0,,"base: global route 2,143 hold buffers (2,992), 1,760 at the ports (2,427), ECO closed in two rounds; final: ECO rounds -113.9, -11.6, -5.9, -179.3, -208.1, -189.4 ps, the repair timing new nets as straight wires","delay cells for hold repair only"
+r41b,"as r41a, delay cells barred from slew and setup repair",309.744x88.290,final+gds,12.9,0.0,5.2,0,0,40542,44.0,,"ECO closed both (final +10.3 ps in three rounds); sign-off slack base +25.4 and +3.9 ps, final +23.3 and +6.8 ps; port hold buffers 1,746 and 1,726; ECO started with 228 and 258 pins over their limits","limits at global route"
+r41c,"as r41b, input hold repair left from the tree stage to global route",309.744x88.290,eco,-165.1,,8.0,,,,,,"ECO drifted on both revisions (base +9.0 ps in round 3 with one pin over its limit, -165.1 ps after round 6; final down to -147.9 ps)","not adopted"
+r41d,"as r41b, hold margin 7 ps",309.744x88.290,eco,-157.3,,8.2,,,,,,"base ECO drifted (+15.0 ps in round 4, -157.3 ps after round 6); final closed in five rounds","not adopted"
+r41e,"as r41b, slew and load limits repaired at global route",309.744x88.290,final+gds,10.7,0.0,5.8,0,0,40168,44.0,,"ECO started with 79 and 111 pins over their limits and closed both in three rounds (final +13.2 ps); sign-off slack base +18.5 and +4.9 ps, final +26.7 and +6.0 ps","adopted; release 1.1 from this flow"
+r42,"base and final from 4f22304 (flow of r41e)",309.744x88.290,signoff+release,18.5,0.0,4.9,0,0,40168,44.0,9517,"make release on a clean clone with --record: SIGNOFF PASS on both and signoff run --release PASS on both (final +26.7 ps, hold +6.0 ps, 41,139 cells); own checks pass except check-models (3,570 and 3,743 figures at SS, worst 60.2 and 56.3 ps); port hold buffers 1,747 and 1,718, shift-link 55 and 66; make exit 2","release 1.1"
