@@ -331,6 +331,12 @@ every figure within 0.01 ps). At SS, 1,288 ports fail on the base (834 of ``phy_
 explained by the pin's wire, is 51.04 ps optimistic for hold at the rising edge (model 112.36 ps,
 block 163.39 ps).
 
+Release 1.1 (run r42) fails it too, on every set of both revisions: at SS 3,570 figures in the base
+(worst optimism 60.22 ps, ``tl_tx_data[542]`` hold) and 3,743 in the final (56.31 ps,
+``tl_tx_data[688]``), again all at inputs. Its hold repair no longer pads the input paths, so fewer
+hold buffers stand between the pins and their registers and the pin nets are longer (run record,
+sections r41 and r42).
+
 In shift mode the constraints hold ``scan_en`` at 1 by case analysis on the port. OpenSTA then
 disables the clock gates' unconditional clock arc, because the conditional arc that SE = 1 selects
 has only a falling edge in the gate's Liberty, and every register behind a gate loses its clock:
@@ -345,9 +351,9 @@ on the r35 base, in both modes).
 
 ``make test-check-models`` gives the check three bad inputs in one run of two sessions, SS functional
 and SS shift, and expects each to fail on its own port. Each of these ports is within the bounds on
-the r37 base. On run r40's models none of the three expected failures appears without the bad input
-(``phy_rx_data[31]`` fails there for hold, not for setup), and each appears with it, in both
-revisions.
+the r37 base. On run r42's models none of the three expected failures appears without the bad input
+(``tl_tx_data[0]`` fails there for hold with figures on both sides, not for a missing arc), and each
+appears with it, in both revisions.
 
 .. list-table::
    :header-rows: 1

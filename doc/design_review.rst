@@ -344,3 +344,34 @@ Findings after sign-off
      - ``make test-check-models`` (a shift model without ``tl_tx_data[0]``'s
        arcs fails; the old check passed it); ``make check-models`` on the
        r35 views and in run r37.
+   * - P6
+     - Hold repair padded ends that already met its 5 ps margin: at global
+       route in run r40 it added 1,339 hold buffers for the 6 ends below the
+       margin, and the routed inputs that carried buffers kept 32.4 ps of
+       hold slack at FF at the median.
+     - medium
+     - Hold repair takes the margin as added hold uncertainty with a repair
+       margin just under zero (``repair_hold`` in ``flow/lib.tcl``).
+     - Runs r41 and r42: ``make cell-breakdown`` (port hold buffers 2,471 to
+       1,747 in the base), sign-off slack (hold +4.9 and +6.0 ps at FF).
+   * - P7
+     - The ECO's rounds drifted apart (final revision of run r41a: -5.9 ps,
+       then -179.3 ps). Its repairs time the nets they make as straight
+       wires, which the router takes round the SRAMs, and slew repair used
+       HB1xp67 delay cells as buffers, one at 212.6 ps behind a long wire.
+     - medium
+     - Delay cells serve hold repair only; global route repairs the slew and
+       load limits on its routes. The drift on other changes stays open
+       (runs r41c, r41d).
+     - Runs r41b, r41e and r42 (the ECO closes both revisions in three
+       rounds).
+   * - P8
+     - The timing models are optimistic for hold at the inputs whose pins
+       drive long wires, by up to 60.2 ps at SS (run r42), since a model
+       gives the pin a lumped capacitance.
+     - high
+     - None in the frozen floorplan (buffers at the pins, runs r39b to r39f
+       and r41). The integration notes ask the top to time hold flat at the
+       inputs.
+     - ``make check-models`` (fails, in ``signoff/pending``) and ``make
+       test-check-models``.

@@ -5,10 +5,10 @@ Culantro-RPL is one flat hard block of 311.904 by 92.070 um, and a root complex 
 it, one per x16 root port. Every flit port sits on the south edge; the ring, reset and scan ports sit
 on the west edge; the supply pins are on M9 over the whole block. This page gives what the top level
 needs to place the copies, feed them, clock them and close timing to them. Unless a line says
-otherwise, every figure comes from the release run r37 (``make release``: ``make signoff`` on a clean
-clone of commit ``b74853f``, then ``signoff run --release`` on both configurations; see the run
-record, section r37), and where the two revisions differ both are given. Run r37 rebuilt the same
-layouts as run r35, figure for figure; it differs from r35 only in the timing model check.
+otherwise, every figure comes from run r42, the run of release 1.1 (``make release``: ``make signoff``
+on a clean clone of commit ``4f22304``, then ``signoff run --release`` on both configurations; see the
+run record, section r42), and where the two revisions differ both are given. Release 1.0 (run r37)
+had the same pins, outline, macros and grid, and other views.
 
 Outline and blockages
 ---------------------
@@ -31,7 +31,7 @@ The pin file (``culantro_rpl.pins``) lists each of the 4,235 signal pins with it
 box in um. It is written from the base's floorplan and read by the final's, so it is one file for both
 revisions. ``make check-pins`` (``flow/check_pins.py``) compares each revision's LEF with its pin file
 and the final's pin file with the base's, and fails on any difference in name, edge, layer or box
-(beyond 0.5 nm); in r37 both comparisons found the 4,235 pins equal.
+(beyond 0.5 nm); in r42 both comparisons found the 4,235 pins equal.
 
 The GDS holds the kit's cell layouts under the routed DEF. The SRAM has no layout in the kit, so each of
 the eight ``fakeram_256x128`` instances is an empty cell in the GDS, and the top's DRC and LVS must take
@@ -61,14 +61,14 @@ uses this much of it (sign-off ir, with each SRAM drawing 4 mW at its centre):
 ==========  ====  ========  ==================================================  =======================
 revision    net   drop      worst at                                            share of the 3% budget
 ==========  ====  ========  ==================================================  =======================
-base        VDD   1.68%     11.7 mV, cell ``_32776_`` at (82.377, 3.240) um     0.56
+base        VDD   1.67%     11.7 mV, cell ``load_slew8961`` at (88.641, 2.700)  0.56
 base        VSS   1.67%     11.7 mV, SRAM 4 at (124.332, 48.624) um             0.56
-final       VDD   1.64%     11.5 mV, cell ``rebuffer1511`` at (78.462, 2.700)   0.55
-final       VSS   1.68%     11.7 mV, SRAM 4 at (124.332, 48.624) um             0.56
+final       VDD   1.60%     11.2 mV, cell ``_32848_`` at (82.863, 2.700) um     0.53
+final       VSS   1.67%     11.7 mV, SRAM 4 at (124.332, 48.624) um             0.56
 ==========  ====  ========  ==================================================  =======================
 
 So the top's grid down to the M9 pins may drop at most 3% less the block's share at each copy, on each
-rail: 1.32% on VDD and 1.33% on VSS for the base, 1.36% and 1.32% for the final.
+rail: 1.33% on VDD and 1.33% on VSS for the base, 1.40% and 1.33% for the final.
 
 Clocks
 ------
@@ -85,24 +85,25 @@ latest register; the last column is the port register furthest from the mean.
 ========  =========  ======  =================  =======================  ============================
 revision  clock      corner  mean arrival (ps)  registers, min to max    port registers off the mean
 ========  =========  ======  =================  =======================  ============================
-base      clk        SS      260.1              145.0 to 282.4           +22.2 ps (6,239 registers)
-base      clk        TT      194.8              114.5 to 211.9           +17.1 ps
-base      clk        FF      158.3              92.9 to 172.2            +13.9 ps
-base      ring_clk   SS      140.8              139.2 to 143.4           +2.6 ps (200 registers)
-base      ring_clk   TT      104.8              103.5 to 106.4           +1.6 ps
-base      ring_clk   FF      85.4               84.4 to 86.4             +1.0 ps
-final     clk        SS      275.0              144.9 to 293.7           +18.6 ps
-final     clk        TT      206.4              115.8 to 223.6           +15.1 ps
-final     clk        FF      168.1              96.0 to 185.2            +13.8 ps
-final     ring_clk   SS      140.8              137.6 to 154.5           +13.7 ps
-final     ring_clk   TT      106.3              103.6 to 116.9           +10.7 ps
-final     ring_clk   FF      87.7               85.5 to 96.1             +8.3 ps
+base      clk        SS      280.7              155.3 to 301.3           +19.0 ps (6,258 registers)
+base      clk        TT      210.5              125.0 to 227.4           +15.7 ps
+base      clk        FF      171.1              107.5 to 186.6           +13.5 ps
+base      ring_clk   SS      150.1              148.8 to 152.9           +2.9 ps (200 registers)
+base      ring_clk   TT      110.5              108.6 to 111.8           -1.8 ps
+base      ring_clk   FF      88.6               86.3 to 89.7             -2.4 ps
+final     clk        SS      308.1              161.7 to 325.8           +10.5 ps (6,264 registers)
+final     clk        TT      232.3              129.5 to 248.9           +9.1 ps
+final     clk        FF      189.9              111.1 to 205.9           +8.9 ps
+final     ring_clk   SS      158.4              154.9 to 160.1           -3.5 ps
+final     ring_clk   TT      116.6              113.6 to 118.3           -3.0 ps
+final     ring_clk   FF      93.5               89.9 to 95.4             -3.6 ps
 ========  =========  ======  =================  =======================  ============================
 
 The port registers, which launch and capture every flit port, stay within the figure of the last
 column of the mean arrival; sign-off's limit for that spread is 47 ps on ``clk`` and 200 ps on
 ``ring_clk``. The eight SRAMs are clocked ahead of the flops that launch their inputs (the SRAM clock
-lead), by at least 49.2 ps (base) and 55.8 ps (final) at FF.
+lead), by at least 53.8 ps (base) and 67.4 ps (final) at FF. Release 1.0's trees were shorter: its
+mean arrivals at SS were 260.1 ps (base) and 275.0 ps (final).
 
 The top's tree must therefore reach each copy's ``clk`` pin one mean arrival ahead of the neighbours'
 registers that talk to the copy (the table's mean, per corner), or take the difference out of the port
@@ -140,21 +141,21 @@ on sign-off's extraction; in shift mode with the clock gates open, as sign-off t
 ========  =======  ======  =====================================  ======================================
 revision  mode     corner  inputs, worst (ps)                     outputs, worst (ps)
 ========  =======  ======  =====================================  ======================================
-base      func     SS      31.1 (``tl_tx_data[441]``)             88.7 (``tl_rx_data[969]``)
-base      func     TT      19.4 (``tl_tx_data[63]``)              61.4 (``tl_rx_data[969]``)
-base      func     FF      5.8 (``tl_tx_data[63]``)               44.6 (``tl_rx_data[969]``)
-base      shift    SS      31.1 (``tl_tx_data[441]``)             88.7 (``tl_rx_data[969]``)
-base      shift    TT      19.4 (``tl_tx_data[63]``)              61.4 (``tl_rx_data[969]``)
-base      shift    FF      5.8 (``tl_tx_data[63]``)               44.6 (``tl_rx_data[969]``)
-final     func     SS      29.8 (``rst_n``)                       93.5 (``phy_tx_data[435]``)
-final     func     TT      23.4 (``phy_rx_data[239]``)            65.9 (``tl_rx_data[944]``)
-final     func     FF      12.2 (``phy_rx_data[239]``)            49.7 (``tl_rx_data[944]``)
-final     shift    SS      29.8 (``rst_n``)                       93.5 (``phy_tx_data[435]``)
-final     shift    TT      23.4 (``phy_rx_data[239]``)            65.9 (``tl_rx_data[944]``)
-final     shift    FF      12.2 (``phy_rx_data[239]``)            49.7 (``tl_rx_data[944]``)
+base      func     SS      24.5 (``phy_tx_ready``)                99.2 (``ring_out_data[8]``)
+base      func     TT      12.5 (``ring_in_data[4]``)             66.0 (``ring_out_data[8]``)
+base      func     FF      4.9 (``ring_in_data[4]``)              47.3 (``ring_out_data[8]``)
+base      shift    SS      24.5 (``phy_tx_ready``)                99.2 (``ring_out_data[8]``)
+base      shift    TT      12.5 (``ring_in_data[4]``)             66.0 (``ring_out_data[8]``)
+base      shift    FF      4.9 (``ring_in_data[4]``)              47.3 (``ring_out_data[8]``)
+final     func     SS      25.4 (``phy_rx_data[650]``)            93.4 (``tl_rx_data[748]``)
+final     func     TT      14.0 (``phy_rx_data[708]``)            62.9 (``tl_rx_data[100]``)
+final     func     FF      6.0 (``phy_rx_data[708]``)             44.8 (``tl_rx_data[100]``)
+final     shift    SS      25.4 (``phy_rx_data[650]``)            93.4 (``tl_rx_data[748]``)
+final     shift    TT      14.0 (``phy_rx_data[708]``)            62.9 (``tl_rx_data[100]``)
+final     shift    FF      6.0 (``phy_rx_data[708]``)             44.8 (``tl_rx_data[100]``)
 ========  =======  ======  =====================================  ======================================
 
-These figures are from run r37. The shift mode leaves the same hold slack as the functional mode:
+The shift mode leaves the same hold slack as the functional mode:
 both have minimum port delays of 0 from the same mean-arrival reference, and the same registers.
 
 The resolved constraints in the views (``culantro_rpl_MODE_CORNER.sdc``) keep the reference pins, and
@@ -207,9 +208,9 @@ Each copy has 40 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 37 h
 and chains 38 and 39 hold ``ring_clk`` flops, at most 450 flops a chain. ``scan_en`` high selects
 shift in every flop, and both clocks shift at 10 ns (the ``shift`` mode and its models). ``scan_en``
 must be low in functional operation, which is how the functional constraints time the block. The
-chain order is written by the layout to ``scan_chains.txt`` in each revision's layout folder, and the
-top's test tools take it from there; ``make scan-check`` shifts a pattern through every chain of the
-routed netlist.
+layout orders the chains along the clock tree once it is built and writes the order to
+``4_cts_scan_chains.txt`` in each revision's layout folder, and the top's test tools take it from
+there; ``make scan-check`` shifts a pattern through every chain of the routed netlist in that order.
 
 A top that times the copies flat in OpenSTA in shift mode should not hold ``scan_en`` at 1 on the
 block's port alone: OpenSTA then passes no rising clock edge through the 106 clock gates of each copy
@@ -234,79 +235,55 @@ Timing models
 
 The Liberty models, one per mode and corner, are written from the routed block, each in a session
 with one corner's libraries and sign-off's extraction, from the constraints less their driving cell.
-``make check-models`` (``flow/check_models.tcl``) compares them at 31 ports (39 in shift, with the scan
-ports) with the block's own timing: the routed netlist, sign-off's extraction and the mode's
-constraints, with the clock uncertainty taken out, since the top adds its own. At each port it compares
-the setup and hold constraints of an input, or the late and early clock-to-output delays of an output
-at the model's pin capacitance plus the 5 fF load, both edges. A model figure may be pessimistic by up
-to 28 ps and optimistic by up to 5 ps, and a figure that only the model or only the block has fails.
-Each input is timed twice on the block: as sign-off times it, with the neighbour's BUFx2 driving the
-pin's wire, and as the model was written, with a ramp of the same slew at the pin. In shift mode the
-block is timed with its clock gates open, as sign-off times it (Own checks, section Pin file and timing
-model checks). ``make test-check-models`` gives the check a model with one arc scaled by 0.9 and a
-shift model without one port's arcs, and sees it fail on each.
+``make check-models`` (``flow/check_models.tcl``, Own checks, section Pin file and timing model
+checks) compares every data port of each model with the block's own timing: the routed netlist,
+sign-off's extraction and the mode's constraints with the neighbour's BUFx2 on the inputs, less the
+clock uncertainty, which the top adds itself. At an input it compares the setup and hold
+constraints, at an output the late and early clock-to-output delays, both edges. A model figure may
+be up to 28 ps pessimistic and up to 5 ps optimistic, and any figure outside these bounds fails,
+whatever its cause.
 
-Results of run r37's ``make check-models`` (figures compared, outside the bounds, explained by the
-pin's wire, and the largest optimism among those):
+Results of run r42, with 16,928 figures compared in each set. Every worst optimism is at an input's
+hold constraint:
 
-========  =========  ========  =======  ====================  =======
-revision  set        compared  outside  by the pin's wire     verdict
-========  =========  ========  =======  ====================  =======
-base      func SS    124       8        8, 13.95 ps           pass
-base      func TT    124       7        7, 13.24 ps           pass
-base      func FF    124       6        6, 12.65 ps           pass
-base      shift SS   156       8        8, 13.95 ps           pass
-base      shift TT   156       7        7, 13.24 ps           pass
-base      shift FF   156       6        6, 12.65 ps           pass
-final     func SS    124       6        6, 51.04 ps           pass
-final     func TT    124       6        6, 45.25 ps           pass
-final     func FF    124       6        6, 42.41 ps           pass
-final     shift SS   156       6        6, 51.04 ps           pass
-final     shift TT   156       6        6, 45.25 ps           pass
-final     shift FF   156       6        6, 42.41 ps           pass
-========  =========  ========  =======  ====================  =======
+========  =========  =======  ===========================================  =======
+revision  set        outside  worst optimism                               verdict
+========  =========  =======  ===========================================  =======
+base      func SS    3,570    60.22 ps (``tl_tx_data[542]``)                fail
+base      func TT    3,462    49.83 ps (``tl_tx_data[448]``)                fail
+base      func FF    3,262    45.61 ps (``tl_tx_data[408]``)                fail
+final     func SS    3,743    56.31 ps (``tl_tx_data[688]``)                fail
+final     func TT    3,640    46.51 ps (``phy_rx_data[82]``)                fail
+final     func FF    3,450    42.47 ps (``phy_rx_data[82]``)                fail
+========  =========  =======  ===========================================  =======
 
-The check passes on every set of both revisions.
-
-The check has since been made strict (Own checks, section Pin file and timing model checks): it
-compares every data port, 4,233 a set, and a figure outside the bounds fails whatever its cause.
-Run on release 1.0's models it fails every set of both revisions, 2,910 figures at SS in the base
-and 3,482 in the final, all at inputs: the worst hold constraints are 55.4 ps (``phy_rx_data[33]``,
-base) and 57.5 ps (``tl_tx_data[999]``, final) below the block's at SS, on pins with up to 32 fF of
-wire to their first cell. The figures above therefore understate the optimism of the 1.0 models at
-the long-wired inputs, and a top that uses them must time hold flat at the bus inputs.
+Each shift set gives the counts and extremes of the functional set at its corner. Release 1.0's
+models fail the same check, with 2,910 (base) and 3,482 (final) figures outside the bounds at SS and
+up to 55.4 and 57.5 ps of optimism.
 
 What the comparison shows, and what the top should do about it:
 
-* The outputs' clock-to-output delays agree with the block within 2.2 ps in both revisions. On
-  a ramp at the pin the inputs' setup and hold constraints lie from 1.6 ps optimistic (``scan_in[38]``
-  setup, shift TT) to 15.8 ps pessimistic (``tl_tx_valid`` hold, SS) in the base, and from 1.4 ps
-  optimistic to 9.0 ps pessimistic (``phy_tx_ready`` hold, SS) in the final. Pessimism costs the top
-  margin only.
+* Every figure outside the bounds is at an input. The outputs' clock-to-output delays agree with the
+  block within 2.4 ps in both revisions.
+* At an input whose pin drives a long wire, the model's hold constraint is below the block's, and
+  its setup constraint above it by about as much. The model represents the pin by a capacitance,
+  and under the neighbour's BUFx2 that lumped load takes longer to drive than the routed net, whose
+  resistance shields part of its capacitance from the driver. The error grows with the wire: on run r40's
+  base at SS it stayed under 2.5 ps on the pins with less than 4 fF of wire, and above 12 fF it
+  exceeded 5 ps in all but one of 1,688 hold figures (run record, section r41). The bus registers and their hold buffers sit tens of microns from their pins, and
+  the pins under the SRAM pairs are routed round the SRAMs. A top that times the block with the
+  models must therefore time hold at the bus, scan and ring inputs flat, with the netlist and
+  extraction, or keep the worst optimism of the table as hold margin there. The pessimism on the
+  setup side costs the top margin only.
 * The shift models equal the functional ones within 0.1 ps (the model writer times the same
   registers in both modes), and so does the block in shift mode once its clock gates pass the clock.
-  Until run r37 the check timed the shift mode with ``scan_en`` held at 1 on the port, which makes
-  OpenSTA stop the clock at every gate; it then read the final's ``ring_rst_n`` 75 ps below the model
-  (the path to the ring node's shadow registers, which sign-off times, was missing) and had no path at
-  eleven ports a set. That was the check's error, not the model's.
-* Under the neighbour's driver, inputs with a long wire from the pin to their first cell have a hold
-  constraint in the model below the block's: in the base up to 13.95 ps (``phy_rx_data[0]``, also
-  ``phy_rx_data[1023]``, ``phy_rx_valid`` and ``tl_tx_data[0]``), in the final up to 51.0 ps at SS
-  (``phy_rx_data[0]``, whose pin drives 29 fF of wire to a hold buffer, and ``phy_rx_data[1023]``);
-  on a ramp the two agree within 1.4 ps. The model represents the pin as a capacitance and its wire as a
-  ramp, while sign-off's timer folds the wire into the driver's delay. A top that times the block with
-  the models must keep that much hold margin at those inputs, or time hold flat with the netlist and
-  extraction. The block's own hold slack at its inputs (above) does not cover it at every corner.
 * The clock-to-output arcs are nominal delays; OpenSTA at the top applies its cell derate to them,
   which gives the block's derated figure. A top without a derate on the block must add 5% itself.
-* No compared path goes through an SRAM. Paths through the SRAM rest on its typical-only view, with
-  twice the cell derate; such figures are estimates at SS and FF. The models leave out exceptions given
-  with ``-through`` or ``-to``, such as the ring's ``set_max_delay`` bounds, which stay inside the
-  block.
-* Before r34 the output ports ``tl_rx_type`` shared their net with ``tl_rx_data[865:864]``, and the
-  late clock-to-output arc of ``tl_rx_type[1]`` came out 375 ps above the block (907 against 532 ps at
-  SS in the r33 base). Since r34 every output whose net feeds cells inside the block is driven by a
-  buffer of its own (Floorplan, section Hand-off views), and the arc agrees.
+* Paths through an SRAM rest on its typical-only view, with twice the cell derate; such figures are
+  estimates at SS and FF. The models leave out exceptions given with ``-through`` or ``-to``, such as
+  the ring's ``set_max_delay`` bounds, which stay inside the block.
+* Every output whose net feeds cells inside the block is driven by a buffer of its own (Floorplan,
+  section Hand-off views), so the neighbour's load does not reach the inner paths.
 
 Hand-off files
 --------------
@@ -341,7 +318,7 @@ file                                      content
 ``culantro_rpl.gds``                      layout with the kit's cells, the SRAMs as empty cells
 ========================================  ===========================================================
 
-The scan chain order of release 1.0 is ``scan_chains.txt`` in ``build/layout`` and
-``build/final/layout``; since run r40 the layout orders the chains again along the clock tree and
-writes the routed order to ``4_cts_scan_chains.txt`` beside it. The model
-check's full tables are in ``build/checks/models`` and ``build/final/checks/models`` (``check.log``).
+The scan chain order is ``4_cts_scan_chains.txt`` in ``build/layout`` and ``build/final/layout``
+(release 1.0 had its chains in location order, in ``scan_chains.txt``). The model check's full tables
+are in ``build/checks/models`` and ``build/final/checks/models`` (``report.txt``, with every figure in
+the ``.records`` files).

@@ -383,11 +383,12 @@ routed block at 3 holds about 42,000 cells, and 2 would take it about 2,000
 further, so we keep 3. Throughput and the replay bound are the same at both
 values, as the testbench measures.
 
-The plan's 48,000 placed cells was an estimate. The routed blocks of run r40
-(``make cell-breakdown``) hold 41,698 cells in the base and 42,072 in the final
-revision, against 44,586 and 44,654 in release 1.0 (run r37), which stitched
-the scan chains by location alone and so spent 3,332 and 3,798 hold buffers on
-shift links.
+The plan's 48,000 placed cells was an estimate. The routed blocks of release
+1.1 (run r42, ``make cell-breakdown``) hold 40,168 cells in the base and 41,139
+in the final revision, against 44,586 and 44,654 in release 1.0 (run r37). Release
+1.0 stitched the scan chains by location alone and so spent 3,332 and 3,798 hold
+buffers on shift links, and its hold repair padded ends that already met the
+margin.
 
 .. list-table::
    :header-rows: 1
@@ -396,11 +397,11 @@ shift links.
      - base
      - final
    * - logic from synthesis
-     - 17,204
-     - 17,078
+     - 16,935
+     - 16,865
    * - logic rebuilt by repair
-     - 165
-     - 266
+     - 224
+     - 252
    * - flops
      - 15,143
      - 15,212
@@ -408,20 +409,20 @@ shift links.
      - 106
      - 106
    * - clock tree buffers (with the SRAM clock buffers)
-     - 906
-     - 755
+     - 733
+     - 976
    * - hold buffers
-     - 3,093
-     - 3,512
+     - 2,094
+     - 2,768
    * - repair buffers
-     - 5,025
-     - 5,083
+     - 4,874
+     - 4,901
    * - port and scan-out buffers
-     - 56
-     - 60
+     - 59
+     - 59
    * - placed cells
-     - 41,698
-     - 42,072
+     - 40,168
+     - 41,139
 
 The hold buffers sit mostly at the ports, in the two streets next to the
 transmit and receive pins.
@@ -433,22 +434,24 @@ transmit and receive pins.
      - base
      - final
    * - on input paths (street 1, street 4)
-     - 2,471 (1,024, 1,360)
-     - 2,444 (1,179, 1,102)
+     - 1,747 (603, 1,050)
+     - 1,718 (524, 1,075)
    * - on functional paths
-     - 564
-     - 977
+     - 292
+     - 984
    * - on shift links
-     - 58
-     - 91
+     - 55
+     - 66
 
 An input needs about 25 ps between its pin and its register at the fast
 corner, because its hold check launches at the mean clock arrival with a
 minimum input delay of 0 and captures at the register's late clock, with 8 ps
-of uncertainty and the 5 ps repair margin. In the final revision 631 of the
-functional hold buffers sit on the SRAMs' read data into the read-path queue
-(341 in release 1.0), where the SRAM clocks lead the registers by about 50 ps.
-In the base the functional ones are spread over many short paths.
+of uncertainty and the 5 ps repair margin. Most functional hold buffers of the
+final revision sit on the SRAMs' read data into the read-path queue. There the
+SRAMs lead the registers by 67.4 to 79.2 ps at the fast corner, against 53.8 to
+64.9 ps in the base, since the final's flops are clocked later (a mean arrival
+of 189.9 ps against 171.1 ps) while its SRAM clocks arrive at 111 to 124 ps,
+against 108 to 114 ps in the base.
 
 Outline
 -------

@@ -10,114 +10,131 @@ in-order flits to the transaction layer. It is one flat block in ASAP7 at
 
 ![Base revision, placed and routed](doc/layout.png)
 
-The picture is the base revision routed by run r40, drawn by `flow/picture.tcl` with the wires,
-grid and fillers hidden, so the eight SRAMs (green), the four logic streets and the placed cells
-show; it is reduced to 800 pixels. The final revision's picture is `doc/layout_final.png`.
+The picture is the base revision of release 1.1 (run r42), drawn by `flow/picture.tcl` with the
+wires, grid and fillers hidden, so the eight SRAMs (green), the four logic streets and the placed
+cells show; it is reduced to 800 pixels. The final revision's picture is `doc/layout_final.png`.
 
-**Release 1.0, from run r37 on commit `b74853f`.**
-`make release SIGNOFF_FLAGS=--record` on a clean clone of commit `b74853f` (run r37, 9,849 s)
+**Release 1.1, from run r42 on commit `4f22304`.** The commits after it change documents and records only.
+`make release SIGNOFF_FLAGS=--record` on a clean clone of commit `4f22304` (run r42, 9,517 s)
 built the base and then the final revision from the RTL to GDS. Each ended in SIGNOFF PASS
-(`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), every own check passed on both
-(reset X-check, scan shift, floorplan, clocks, pin file and its bad inputs, timing models and their
-bad inputs, for the final revision the frozen macros and grid), and then `signoff run --release`
-passed on both configurations with nothing open; `make` exited 0. The table of targets below is
-from that run, whose sign-off record is `runs/signoff.csv` at commit `f23274c`; the run record
-(runs, section r37) has its closing lines.
+(`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), and `signoff run --release`
+passed on both configurations. Every own check passed on both (reset X-check, scan shift,
+floorplan, clocks, pin file and its bad inputs, the model check's bad inputs, for the final revision
+the frozen macros and grid) except the timing model check, which fails on both and stands in
+`signoff/pending` (see Open findings), so `make` ended with an error. The run's sign-off record is
+`runs/signoff.csv`; the run record (runs, sections r41 and r42) has the attempts and the figures.
 What the top level needs to place the block, and the list of hand-off files of each revision with
 the target that writes them, are in [Integration](doc/integration.rst).
 
-Release 1.0 is rebuilt by `make release` from commit `f23274c`. Main has moved on since (next
-section) and is not a release: its timing models fail the stricter model check, which stands in
-`signoff/pending`.
+Release 1.0 (run r37) is rebuilt by `make release` from commit `f23274c`.
 
-## Since release 1.0
+## Changes since release 1.0
 
-Run r40 built both revisions with the flow of this commit and ran `make signoff SIGNOFF_FLAGS=--record`
-on them (not on a clean clone); `runs/signoff.csv` holds its record. The run record (runs, sections
-r38 to r40) gives the measurements, the attempts and the figures.
+For the top level, release 1.1 keeps the pins, the pin file, the outline, the macros and the supply
+grid of both revisions, and brings new views: netlist, extraction, DEF, GDS and timing models. The
+clock insertion and the hold slack at the ports changed (Integration, sections Clocks and Port
+budgets). The scan chains keep their flops and ports in a new order, which the layout writes to
+`4_cts_scan_chains.txt`.
 
 - The layout orders each scan chain again once the clock tree is built, along the tree instead of
-  by location. Hold buffers on shift links fell from 3,332 to 58 in the base and from 3,798 to 91
-  in the final, and the placed cells from 44,586 to 41,698 and from 44,654 to 42,072. The sign-off
-  scan check reads the routed order from `4_cts_scan_chains.txt`.
+  by location (runs r39 and r40). Hold buffers on shift links fell from 3,332 to 55 in the base and
+  from 3,798 to 66 in the final.
+- Hold repair no longer pads ends that already meet its 5 ps margin, the delay cells serve hold
+  repair only, and global route repairs the slew and load limits that its routes break (run r41).
+  Hold buffers at the ports fell from 2,194 to 1,747 in the base and from 2,304 to 1,718 in the
+  final, and the ECO starts from fewer violations.
 - `make check-models` compares every data port, 4,233 a set, and fails any figure outside its
-  bounds whatever the cause; the explanation by the pin's wire is gone. It fails on the release 1.0
-  models and on run r40's (see Open findings).
+  bounds whatever the cause. It fails on release 1.0's models and on release 1.1's.
 - `make measure-hold` reports where a routed block's hold buffers come from (Own checks, section
   Hold buffer measurement).
 
-| figure | release 1.0 base | r40 base | release 1.0 final | r40 final | source |
-|---|---|---|---|---|---|
-| setup at SS | +26.1 ps | +17.8 ps | +23.1 ps | +31.9 ps | sign-off slack |
-| hold at FF | +5.8 ps | +7.3 ps | +6.3 ps | +7.2 ps | sign-off slack |
-| placed cells | 44,586 | 41,698 | 44,654 | 42,072 | sign-off size |
-| standard-cell area | 7,891 um2 | 7,713 um2 | 7,952 um2 | 7,788 um2 | sign-off size |
-| hold buffers: shift links, ports, functional | 3,332, 2,194, 503 | 58, 2,471, 564 | 3,798, 2,304, 711 | 91, 2,444, 977 | `make cell-breakdown` |
-| repair buffers | 4,966 | 5,025 | 4,319 | 5,083 | `make cell-breakdown` |
-| power | 93.8 mW | 94.2 mW | 93.9 mW | 94.9 mW | sign-off power |
-| static IR drop | 1.68% | 2.13% | 1.68% | 1.76% | sign-off ir |
-| wire length | 674 mm | 697 mm | 673 mm | 693 mm | sign-off routing |
-| model check, worst optimism at the inputs (SS) | 55.4 ps | 53.6 ps | 57.5 ps | 57.2 ps | `make check-models` |
+Each release's figures from its own release run (the cell breakdown of release 1.0 from a rebuild
+of commit `f23274c`, which gave the same sign-off figures):
 
-The chains cost wire: a link that leaves a leaf buffer's group goes to the next group in tree
-order, not to the nearest flop, which adds 23 mm of wire, and with it some switching power on the
-flops' outputs. Setup at SS is 8 ps below release 1.0 in the base, on the path from `rst_n` to the
-read path's reset register, and 9 ps above it in the final. Power and IR drop stay within their
-limits but above release 1.0's figures.
+| figure | 1.0 base | 1.1 base | 1.0 final | 1.1 final | source |
+|---|---|---|---|---|---|
+| setup at SS | +26.1 ps | +18.5 ps | +23.1 ps | +26.7 ps | sign-off slack |
+| hold at FF | +5.8 ps | +4.9 ps | +6.3 ps | +6.0 ps | sign-off slack |
+| placed cells | 44,586 | 40,168 | 44,654 | 41,139 | sign-off size |
+| standard-cell area | 7,891 um2 | 7,655 um2 | 7,952 um2 | 7,732 um2 | sign-off size |
+| hold buffers: shift links, ports, functional | 3,332, 2,194, 503 | 55, 1,747, 292 | 3,798, 2,304, 711 | 66, 1,718, 984 | `make cell-breakdown` |
+| repair buffers | 4,966 | 4,874 | 4,319 | 4,901 | `make cell-breakdown` |
+| power | 93.8 mW | 93.3 mW | 93.9 mW | 93.6 mW | sign-off power |
+| static IR drop | 1.68% | 1.67% | 1.68% | 1.67% | sign-off ir |
+| wire length | 674 mm | 686 mm | 673 mm | 679 mm | sign-off routing |
+| mean clock arrival at SS | 260 ps | 281 ps | 275 ps | 308 ps | `make check-clocks` |
+| model check at SS: figures outside, worst optimism | 2,910, 55.4 ps | 3,570, 60.2 ps | 3,482, 57.5 ps | 3,743, 56.3 ps | `make check-models` |
+
+The constraint margins are those of release 1.0: 28 ps of setup and 8 ps of hold uncertainty, 5%
+derates (10% on the SRAM), and repair margins of 10 ps for setup and 5 ps for hold. The ECO stops at
+the first round that leaves no violation on the router's extraction, so where sign-off's slack lands
+above those margins differs from run to run: the base's setup slack is 7.6 ps below release 1.0's
+and its hold slack 0.9 ps below, the final's setup slack 3.6 ps above and its hold slack 0.3 ps
+below. More model figures lie outside their bounds than with release 1.0 (3,570 and 3,743 against
+2,910 and 3,482 at SS), because fewer hold buffers now stand near the input pins and the pin nets
+are longer (see Open findings).
 
 The base RTL is frozen at commit `fdbf009`. The final revision is that RTL and testbench with the
 patches in `eco/final/` (selective replay), built by `make REVISION=final` in `build/final` inside
 the base's outline (core 309.744 by 88.290 um, die 311.904 by 92.070 um), pins, macros and grid.
 
-## Targets and results of release 1.0
+## Targets and results of release 1.1
 
 | target | limit | base | final | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps | +26.1 ps | +23.1 ps | sign-off slack |
-| hold at FF | 0 | +5.8 ps | +6.3 ps | sign-off slack |
-| shift mode, setup at SS | 10 ns | +644 ps | +605 ps | sign-off slack |
+| core clock, setup at SS | 941 ps | +18.5 ps | +26.7 ps | sign-off slack |
+| hold at FF | 0 | +4.9 ps | +6.0 ps | sign-off slack |
+| shift mode, setup at SS | 10 ns | +636 ps | +664 ps | sign-off slack |
 | TL transmit to PHY transmit | 5 cycles | 5 | 5 | bench `latency` |
 | NAK (and selective NAK) to first resent beat | 8 cycles | 6 | 6 | bench `nak`, `selective` |
 | transmit and receive rate | 2.0 cycles a flit | 2.000, 2.000 | 2.000, 2.000 | bench `workload` |
-| placed cells | about 48,000 (ceiling 96,000) | 44,586 | 44,654 | sign-off size |
+| placed cells | about 48,000 (ceiling 96,000) | 40,168 | 41,139 | sign-off size |
 | utilization, base definition | 44% (final about 48%) | 44.02% | 44.30% | `make check-floorplan` |
-| SLVT share | 25% of cells | 1.96% | 2.06% | `make check-clocks` |
-| static IR drop | 3% a rail | 1.68% | 1.68% | sign-off ir |
-| SRAM clock lead at FF | 40 ps | 49.2 ps | 55.8 ps | `make check-clocks` |
-| port registers around the mean arrival | 47 ps | 22.2 ps | 18.6 ps | sign-off clocks |
-| clock insertion at SS | | 260 ps | 275 ps | sign-off clocks |
-| power | | 93.8 mW | 93.9 mW | sign-off power (SRAMs at 4 mW each) |
+| SLVT share | 25% of cells | 2.65% | 2.79% | `make check-clocks` |
+| static IR drop | 3% a rail | 1.67% | 1.67% | sign-off ir |
+| SRAM clock lead at FF | 40 ps | 53.8 ps | 67.4 ps | `make check-clocks` |
+| port registers around the mean arrival | 47 ps | 19.0 ps | 10.5 ps | sign-off clocks |
+| clock insertion at SS (mean) | | 281 ps | 308 ps | `make check-clocks` |
+| power | | 93.3 mW | 93.6 mW | sign-off power (SRAMs at 4 mW each) |
 | scan | 40 chains, at most 450 | 15,143 flops, shift passes | 15,212 flops, shift passes | `make scan-check` |
 | DRC, LVS | no new class of error | pass | pass | sign-off drc, lvs |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% | 100% lines, 99.6% branches | 100% lines and branches | sign-off coverage |
 | pins, LEF against pin file | equal | 4,235 equal | 4,235 equal, and equal to the base's | `make check-pins` |
-| timing models against the block | 5 ps optimistic, 28 pessimistic | 6 sets pass | 6 sets pass | `make check-models` |
+| timing models against the block | 5 ps optimistic, 28 pessimistic | 6 sets fail | 6 sets fail | `make check-models` |
 | frozen outline, pins, macros, grid | unchanged | | equal | sign-off frozen, `make check-frozen` |
 
 ## Open findings
 
-Sign-off passes on both revisions of run r40. What is open is listed with its figure and cause;
+Sign-off passes on both revisions of run r42. What is open is listed with its figure and cause;
 `signoff/pending` holds the one own check that fails:
 
-- Timing models at the bus and scan inputs (`check-models` in `signoff/pending`). Under the
+- Timing models at the bus, scan and ring inputs (`check-models` in `signoff/pending`). Under the
   neighbour's BUFx2 the block's hold requirement at an input whose pin drives a long wire is above
-  the model's, by up to 53.6 ps at SS in run r40's base (`phy_rx_data[120]`) and 57.2 ps in its
-  final (`tl_tx_data[930]`), and 2,651 and 2,645 figures a set at SS lie outside the bounds. The bus registers sit
-  tens of microns from their pins, and the pins under the SRAM pairs have no row within 10 um.
-  A buffer at every input pin closed the base but not the final revision in five forms (runs r39b
-  to r39f), so the flow places none. A top that uses the models must time hold flat at the bus and
-  scan inputs (Integration, section Timing models).
-- Port hold buffers: 2,471 in the base and 2,444 in the final, on about 1,500 inputs. They follow
-  from the interface budget (a minimum input delay of 0 from the mean arrival, 8 ps of uncertainty
-  and the derates on the unshared clock path), not from late input registers, which sit within a
-  few picoseconds of the mean; clocking those registers earlier moved the buffers to the next stage
-  (run r39g). No routed input has less than 14.5 ps (base) or 15.1 ps (final) of hold slack at FF against the
-  5 ps that repair aims at, so part of them could come out on the routed block; the flow does not
-  try that yet.
-- Against release 1.0, run r40's base loses setup margin (+17.8 against +26.1 ps), and both
-  revisions use more power (+0.4 and +0.9 mW) and show more IR drop (2.13% and 1.76% against 1.68%),
-  as the table above gives; all stay within their limits.
+  the model's, by up to 60.2 ps at SS in the base (`tl_tx_data[542]`) and 56.3 ps in the final
+  (`tl_tx_data[688]`), and 3,570 and 3,743 figures a set at SS lie outside the bounds. The model
+  gives the pin a capacitance, and the driver takes longer over that lumped load than over the
+  routed net, whose resistance shields part of it; the error passes 5 ps at about 8 to 12 fF of
+  wire. Three approaches failed: a buffer at every input pin in five forms (runs r39b to r39f)
+  closed the base but not the final, and on r39d's final it still left 111 inputs outside the
+  bounds, whose pins lie under the SRAM pairs and whose nets the router takes over the SRAMs
+  (118 to 188 um of wire for buffers 22 um away, run r41); clocking the input registers earlier
+  (run r39g) only moved the hold buffers; and with the pins and macros frozen no row lies closer to
+  those pins. A top that uses the models must time hold flat at the inputs (Integration, section
+  Timing models).
+- Port hold buffers: 1,747 in the base and 1,718 in the final, on about 1,500 inputs. Their cause
+  is the interface budget (a minimum input delay of 0 from the mean arrival, 8 ps of uncertainty
+  and the derates on the unshared clock path): an input needs about 25 ps between pin and register
+  at FF. The tree stage repairs them on placement wires, which take each pin's net as a straight
+  line, so the routed inputs that carry buffers keep 29.0 ps of hold slack at the median. Leaving
+  the input hold repair to global route (run r41c) made the ECO drift on both revisions, so the
+  flow keeps it at the tree stage.
+- The base's setup slack (+18.5 against +26.1 ps) and hold slack (+4.9 against +5.8 ps), and the
+  final's hold slack (+6.0 against +6.3 ps), are below release 1.0's figures, within the same
+  margins (see above). The clock trees are longer than release 1.0's (mean arrival at SS 281 and
+  308 ps against 260 and 275 ps), and the final's SRAMs lead their registers by 67 to 79 ps at FF,
+  which puts most of its 984 functional hold buffers on the SRAM read data (Specification, section
+  Size).
 - The models leave out exceptions given with -through or -to (the ring's crossing bounds stay
   inside the block), and paths through an SRAM rest on its typical-only view: figures there are
   estimates at SS and FF.
@@ -128,11 +145,11 @@ Sign-off passes on both revisions of run r40. What is open is listed with its fi
 - The testbench's own list of what it does not check is in [tb/README.rst](tb/README.rst),
   sections "What is not checked" and "Open findings".
 - The drc check samples 64 of 320 windows a draw.
-- The ECO's repair rounds do not always converge: with buffers at the input pins the final
-  revision's rounds drifted apart (runs r39d and r39e), and without them both revisions close in
-  three rounds.
+- The ECO's repair rounds still drift on some changes: the repairs time new nets as straight wires,
+  which the router then takes round the SRAMs, and in runs r41c and r41d a single pin over its
+  limit cost a round 100 ps. The release's flow closes both revisions in three rounds.
 - Cell counts: the final revision adds 69 flops and about 51 synthesized cells, not the planned 8%;
-  placed cells are about 42,000 against the estimate of 48,000, as measured.
+  placed cells are about 41,000 against the estimate of 48,000, as measured.
 
 ## Building
 
