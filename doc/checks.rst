@@ -399,4 +399,4 @@ measurement with no bound, so it passes nothing, but it fails with a ``FAIL`` li
 DEF that does not match the netlist, an unplaced instance, a chain link that the netlist does not
 have, an arrival it cannot read or an input net missing from the extraction; with the SPEF net of
 ``phy_rx_data[0]`` deleted it stopped with ``FAIL the net of input phy_rx_data[0] is missing``. Run
-r38 in the run records holds its report on release 1.0.
+r38 in the run records holds its report on release 1.0, and run r42 its figures on release 1.1.

@@ -174,9 +174,9 @@ result and is never committed.
 | `make release` | `make signoff`, then `signoff run --release` on both configurations (into `build/release`) |
 | `make REVISION=final TARGET` | any target for the final revision, in `build/final` (`make check-frozen` compares its macros and grid with the base's) |
 
-`make ci` builds both revisions, base first. On this machine it took 585 s on a clean clone of
-commit `4a108b4`, with an empty home as CI runs it, and 760 s on one of commit `f23274c`, whose
-landing CI run took 786 s.
+`make ci` builds both revisions, base first. On this machine it took 692 s on a clean clone of
+commit `1bbeb8f`, with an empty home as CI runs it and nothing else running, 585 s on one of commit
+`4a108b4`, and 760 s on one of commit `f23274c`, whose landing CI run took 786 s.
 
 ## Documents
 
