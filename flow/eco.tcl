@@ -31,17 +31,38 @@ proc routed_state {} {
   with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
   set violations [regexp -all {VIOLATED} $limits]
   set ::limit_nets [limit_nets $limits]
+  lassign [slow_clock_pins] clock_pins clock_nets
+  incr violations $clock_pins
+  set ::limit_nets [lsort -unique [concat $::limit_nets $clock_nets]]
   set long [long_pin_nets]
   functional_mode
   set setup [sta::worst_slack -max]
   report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end
-  puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins over their limits, %d pin nets over their bound" \
-    $setup $hold $violations [llength $long]]
+  puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins over their limits (%d register clock pins),\
+ %d pin nets over their bound" $setup $hold $violations $clock_pins [llength $long]]
   set ::limit_nets [lsort -unique [concat $::limit_nets $long]]
   if {$::final_check} {
     return [expr {$setup < 0 || $hold < 0 || $violations > 0}]
   }
   return [expr {$setup < 0 || $hold < 0 || $violations > 0 || [llength $long] > 0}]
+}
+
+# Register clock pins over the tree's own slew limit at SS, and their nets. The constraints carry no clock slew
+# limit and repair_design leaves clock nets alone, so such a net is routed again like a net over a limit: in the
+# final revision of run r44 a leaf net that the router took over SRAM pair 3 gave one flop 69 ps at SS and 61 ps
+# at TT, over sign-off's 60 ps. Only register clock pins count, as at sign-off; the SRAM branches run above the
+# limit by design (Floorplan, section Clock tree).
+proc slow_clock_pins {} {
+  set pins 0
+  set nets {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $::clock_max_slew} {
+      incr pins
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  return [list $pins [lsort -unique $nets]]
 }
 
 # Pin nets that the router took well past their bound, which the timing models would see as a long pin wire.
@@ -95,8 +116,9 @@ proc reroute_nets {nets} {
     # a boundary buffer and its pin's net are dont_touch, which also bars the reconnection
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
+    # a clock sink's pin counts as an input, though not as an input signal
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm getIoType] eq "INPUT"} {
         set inst [$iterm getInst]
         set fixed [$inst isDoNotTouch]
         $inst setDoNotTouch 0
