@@ -357,8 +357,20 @@ A probe on the final revision of r43o, outside the flow (r43p): the global guide
 net near the five long pin nets were found, 1,713 nets, and all of them were routed again with the
 pin nets bounded and first. The five pin nets then came out 13.6 to 18.9 um long, within their
 bounds of 17.7 to 22.6 um, but the one detailed route left 622 violations, and no further pass or
-timing was run. Routing the neighbours of a long pin net again, fewer of them than this, is the
-next thing to try.
+timing was run.
+
+A second probe on the same database (r43q) routed again only the nets whose wires lie in the global
+guides of the five long pin nets, layer by layer: 691 nets. The global router already found those
+guides full (its incremental route of the 696 nets left an overflow of 701), and three detailed
+routes in a row left 603, 570 and 568 violations, 403 of them below 10 um, 396 on a pin net or a
+boundary buffer's output, 307 on M6 and 166 on M4. The five pin nets came out 13.7 to 18.9 um,
+within their bounds, on a route that does not close. The strip at the feet of the SRAM pairs and M6
+just above them hold the escapes of the pins under each pair, the boundary buffers' outputs that
+cross the SRAMs and the through traffic, and with the pins, macros and grid frozen there is no room
+to give a few pin nets their short way without breaking others. This is the fourth attempt of the
+job that leaves the models outside their bounds at a few pins (after the boundary buffers, the
+router's bound and the rerouting in the ECO); release 1.2 is made from the flow as it stands, with
+the miss listed.
 
 Open after r43:
 

@@ -74,3 +74,10 @@ r43n,"as r43m, rerouted pin nets keep their wire",309.744x88.290,final+gds,15.1,
 r43t,"base and final of r42 from their placed databases, SRAM branches by lead and read hold",309.744x88.290,signoff slack,23.6,,9.1,,,,,,"functional hold buffers 274 and 349 (637 to 3 on the read data in the final); least routed SRAM lead 41.1 and 50.0 ps; mean arrival at SS 270.5 and 283.6 ps","adopted in r43l"
 r43o,"as r43n, SRAM branches keep 52 ps of lead at the tree before the read hold",309.744x88.290,final+gds,29.3,0.0,9.9,0,,42744,,,"sign-off base +29.3 and +9.9 ps, final +18.7 and +4.4 ps; check-clocks passes (SRAM lead 53.0 and 54.1 ps); models 4 and 5 figures outside at SS (worst 12.8 and 8.1 ps) on 2 and 4 pin nets of 45 to 72 um; functional hold buffers 681 and 273","flow on main after r43; release 1.2 not yet run"
 r43p,"final of r43o, the 1,713 nets whose guides lie near its 5 long pin nets routed again with the pin nets bounded and first (a probe outside the flow)",309.744x88.290,eco probe,,,,,622,,,,"the 5 pin nets came out 13.6 to 18.9 um (bounds 17.7 to 22.6 um); one detailed route left 622 violations; no timing run","reroute fewer neighbours of each long pin net"
+r43q,"final of r43o, the 691 nets whose wires lie in the guides of its 5 long pin nets routed again with the pin nets bounded and first (a probe outside the flow)",309.744x88.290,eco probe,,,,701,568,,,,"the 5 pin nets came out 13.7 to 18.9 um (bounds 17.7 to 22.6 um); incremental global route overflow 701; three detailed routes left 603, 570 and 568 violations, 403 below 10 um, 307 on M6; no timing run","release 1.2 from the flow as it stands, the miss listed"
+r44,"base and final from 9256b29 (flow of r43o), make release on a clean clone",309.744x88.290,signoff,29.3,0.0,9.9,0,0,42744,,,"base SIGNOFF PASS, equal to r43o; final SIGNOFF FAIL on clock slew: one register clock pin at 61.0 ps at TT (limit 60) on a leaf net routed over SRAM pair 3; static drop on VDD 2.21% and 2.02% at the clock root, where four SRAM isolation buffers stand beside it; power 97.8 and 97.9 mW; stopped after the final's sign-off","ECO holds register clock pins to 50 ps at SS (r44c)"
+r44a,"base of r43o from its placed database, the SRAM branch with the most read hold slack among those that keep 52 ps of lead where none keeps 55 ps of read hold (a probe, not adopted)",309.744x88.290,signoff slack,24.8,,10.7,,,42691,,,"functional hold buffers 681 to 613 (street 1 488 to 410); SRAM 0 52.1 ps ahead with 34.5 ps of read hold, SRAM 1 unchanged; 8 pin nets over their bound against 2; models 6 figures outside at SS, worst 16.3 ps (phy_rx_data[223], 88 um)","not adopted; release 1.2 from the flow of r43o"
+r44b,"base of r43o from its placed database, each SRAM isolation buffer 5.4 um further from the root for each one already on its side",309.744x88.290,eco (stopped),,,,,,,,,"a new tree and route: 18 pin nets over their bound after the first ECO round, against 2; stopped before any drop figure","not adopted"
+r44c,"final of r44 from its filled layout, ECO with register clock pins held to 50 ps at SS (6 threads, a trial)",309.744x88.290,eco,14.8,,5.3,,,,,,"3 register clock pins over 50 ps before the ECO, none after the first round; clean after two rounds with no pin net over its bound","adopted as c8fcd2d; release 1.2 (r45)"
+r45,"base and final from c8fcd2d, make release on a clean clone",309.744x88.290,signoff+release,29.3,0.0,9.9,0,0,42744,44.0,8218,"SIGNOFF PASS on both (final +15.6 ps, hold +3.7 ps, 42,604 cells); signoff run --release passed on both; check-models passes every set of the final (worst optimism 2.77 ps) and fails every set of the base at phy_rx_data[237] and [241] (4 figures, 12.84 ps at SS); static drop 2.21% and 2.02% on VDD","release 1.2"
+r45a,"base of r45 from its filled layout, ECO reroute takes the long pin nets' wire too (a probe, 6 threads)",309.744x88.290,eco (stopped),15.7,,10.3,,,,,,"after three rounds phy_rx_data[237] and [241] within their bounds, phy_rx_data[106] and [58] long instead (68.3 and 60.0 um); stopped","not adopted"
