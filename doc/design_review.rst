@@ -370,8 +370,28 @@ Findings after sign-off
        drive long wires, by up to 60.2 ps at SS (run r42), since a model
        gives the pin a lumped capacitance.
      - high
-     - None in the frozen floorplan (buffers at the pins, runs r39b to r39f
-       and r41). The integration notes ask the top to time hold flat at the
-       inputs.
-     - ``make check-models`` (fails, in ``signoff/pending``) and ``make
-       test-check-models``.
+     - Every input drives a fixed buffer beside its pin, and the router
+       keeps the pin's net short (runs r43 to r45). Release 1.2 passes on
+       every set of the final revision; the base fails at two inputs whose
+       pin nets the router left 71 and 72 um long under SRAM pair 3, where
+       the integration notes ask the top to time hold flat.
+     - ``make check-models`` (base fails, in ``signoff/pending``), ``make
+       test-check-models`` and ``make pin-nets``.
+   * - P9
+     - Sign-off's clock slew check failed on the final revision of run r44:
+       a leaf net that the router took over SRAM pair 3 gave one flop
+       61.0 ps at TT, over 60 ps. The flow's constraints carry no clock slew
+       limit and ``repair_design`` leaves clock nets alone.
+     - high
+     - The ECO holds register clock pins to the tree's 50 ps at SS and routes
+       their nets again, bounded and first (``flow/eco.tcl``).
+     - Runs r44c and r45 (sign-off clocks: 33.3 ps at most on the final).
+   * - P10
+     - The static drop on VDD rose from 1.67% to 2.21% (base) at the clock
+       root, beside which the tree stage places the isolation buffers of
+       four SRAM branches (run r44).
+     - low
+     - None yet: spreading the buffers drew a new route with more long pin
+       nets (run r44b). The drop is within the 3% limit, and the
+       integration notes give the top's share.
+     - Sign-off ir (run r45).

@@ -271,7 +271,7 @@ BUFx8_ASAP7_75t_R            636     the loads lie beyond an SRAM column
 BUFx12f_ASAP7_75t_L          7       three loads or more in the synthesized netlist
 ===========================  ======  ==================================================
 
-The counts are those of the base in run r43o (the final revision: 1,374, 737 and 7). A wire beyond
+The counts are those of the base in release 1.2 (run r45; the final revision: 1,374, 737 and 7). A wire beyond
 an SRAM column can be routed round the SRAMs, up to 280 um for a 50 um span (runs r43g and r43h),
 which broke the slew limit behind a BUFx4f. The inputs with three loads or more are the control
 inputs ``phy_tx_ready``, ``tl_rx_ready``, ``tl_tx_last``, ``rst_n`` and ``scan_en`` and two bits of
@@ -342,7 +342,10 @@ its launching flops in shift mode once routed (run r43n). The routed block must 
 and routing and repair move the arrivals, hence the higher aim.
 ``build/layout/4_cts_sram_clock.txt`` lists the result, and run record r43 the figures. In release
 1.1 the final revision's root-tapped branches put 637 hold buffers on the read data and added 56 ps
-to the mean clock arrival at SS.
+to the mean clock arrival at SS. The isolation buffers of the branches tapped at the root stand
+beside the root's driver, four of them in the base, and with the root they make the worst spot of
+the static drop, 2.21% on VDD against 1.67% in release 1.1 (run r44). Spreading them drew a new
+route with more long pin nets (run r44b), so they stay there; the drop is within its limit.
 
 A larger lead is not had from the tree alone: two more stages under every first-level branch gave
 33 to 78 ps but broke hold on the SRAM read paths at the slow corner (run r06), because the SRAM has
@@ -425,7 +428,12 @@ r34, which ended one over the limit without failing). The nets of a round's new 
 at global route. A net that is over a limit once routed is routed again in the next round, bounded
 and first, because ``repair_design`` times it on its own estimate of the wire and leaves it (run
 r43h), and so is a pin net longer than 1.5 times its bound, which also calls for a round but does
-not fail the stage. Each round routes in detail up to three times while violations remain.
+not fail the stage. The register clock pins are held to the tree's own slew limit of 50 ps at SS,
+which the constraints do not carry and ``repair_design`` does not repair: a pin over it counts as
+a violation, and its net is routed again in the same way. In run r44 one leaf net of the final
+revision, which the router took over SRAM pair 3 to y = 51 um and back, gave a flop 61.0 ps at TT,
+over sign-off's 60 ps; with the check the ECO cleared it in its first round (run r44c). Each round
+routes in detail up to three times while violations remain.
 ``flow/final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` and the routed timing
 reports.
 

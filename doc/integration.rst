@@ -5,10 +5,10 @@ Culantro-RPL is one flat hard block of 311.904 by 92.070 um, and a root complex 
 it, one per x16 root port. Every flit port sits on the south edge; the ring, reset and scan ports sit
 on the west edge; the supply pins are on M9 over the whole block. This page gives what the top level
 needs to place the copies, feed them, clock them and close timing to them. Unless a line says
-otherwise, every figure comes from run r42, the run of release 1.1 (``make release``: ``make signoff``
-on a clean clone of commit ``4f22304``, then ``signoff run --release`` on both configurations; see the
-run record, section r42), and where the two revisions differ both are given. Release 1.0 (run r37)
-had the same pins, outline, macros and grid, and other views.
+otherwise, every figure comes from run r45, the run of release 1.2 (``make release``: ``make signoff``
+on a clean clone of commit ``c8fcd2d``, then ``signoff run --release`` on both configurations; see the
+run record, section r45), and where the two revisions differ both are given. Releases 1.1 (run r42)
+and 1.0 (run r37) had the same pins, outline, macros and grid, and other views.
 
 Outline and blockages
 ---------------------
@@ -31,7 +31,7 @@ The pin file (``culantro_rpl.pins``) lists each of the 4,235 signal pins with it
 box in um. It is written from the base's floorplan and read by the final's, so it is one file for both
 revisions. ``make check-pins`` (``flow/check_pins.py``) compares each revision's LEF with its pin file
 and the final's pin file with the base's, and fails on any difference in name, edge, layer or box
-(beyond 0.5 nm); in r42 both comparisons found the 4,235 pins equal.
+(beyond 0.5 nm); in r45 both comparisons found the 4,235 pins equal.
 
 The GDS holds the kit's cell layouts under the routed DEF. The SRAM has no layout in the kit, so each of
 the eight ``fakeram_256x128`` instances is an empty cell in the GDS, and the top's DRC and LVS must take
@@ -61,14 +61,19 @@ uses this much of it (sign-off ir, with each SRAM drawing 4 mW at its centre):
 ==========  ====  ========  ==================================================  =======================
 revision    net   drop      worst at                                            share of the 3% budget
 ==========  ====  ========  ==================================================  =======================
-base        VDD   1.67%     11.7 mV, cell ``load_slew8961`` at (88.641, 2.700)  0.56
-base        VSS   1.67%     11.7 mV, SRAM 4 at (124.332, 48.624) um             0.56
-final       VDD   1.60%     11.2 mV, cell ``_32848_`` at (82.863, 2.700) um     0.53
+base        VDD   2.21%     15.5 mV, clock root ``clkbuf_0_clk`` at             0.74
+                            (153.144, 9.720) um
+base        VSS   1.75%     12.2 mV, clock root ``clkbuf_0_clk`` at             0.58
+                            (153.144, 9.990) um
+final       VDD   2.02%     14.1 mV, clock root ``clkbuf_0_clk`` at             0.67
+                            (154.062, 10.800) um
 final       VSS   1.67%     11.7 mV, SRAM 4 at (124.332, 48.624) um             0.56
 ==========  ====  ========  ==================================================  =======================
 
 So the top's grid down to the M9 pins may drop at most 3% less the block's share at each copy, on each
-rail: 1.33% on VDD and 1.33% on VSS for the base, 1.40% and 1.33% for the final.
+rail: 0.79% on VDD and 1.25% on VSS for the base, 0.98% and 1.33% for the final. Release 1.1 left
+the top 1.33% on both rails of the base: the isolation buffers of four SRAM clock branches now stand
+beside the clock root and make its spot the worst (Floorplan, section Clock tree).
 
 Clocks
 ------
@@ -85,25 +90,25 @@ latest register; the last column is the port register furthest from the mean.
 ========  =========  ======  =================  =======================  ============================
 revision  clock      corner  mean arrival (ps)  registers, min to max    port registers off the mean
 ========  =========  ======  =================  =======================  ============================
-base      clk        SS      280.7              155.3 to 301.3           +19.0 ps (6,258 registers)
-base      clk        TT      210.5              125.0 to 227.4           +15.7 ps
-base      clk        FF      171.1              107.5 to 186.6           +13.5 ps
-base      ring_clk   SS      150.1              148.8 to 152.9           +2.9 ps (200 registers)
-base      ring_clk   TT      110.5              108.6 to 111.8           -1.8 ps
-base      ring_clk   FF      88.6               86.3 to 89.7             -2.4 ps
-final     clk        SS      308.1              161.7 to 325.8           +10.5 ps (6,264 registers)
-final     clk        TT      232.3              129.5 to 248.9           +9.1 ps
-final     clk        FF      189.9              111.1 to 205.9           +8.9 ps
-final     ring_clk   SS      158.4              154.9 to 160.1           -3.5 ps
-final     ring_clk   TT      116.6              113.6 to 118.3           -3.0 ps
-final     ring_clk   FF      93.5               89.9 to 95.4             -3.6 ps
+base      clk        SS      281.7              167.6 to 297.0           +14.9 ps (6,254 registers)
+base      clk        TT      211.6              133.8 to 226.5           +13.1 ps
+base      clk        FF      172.2              107.7 to 186.3           +12.6 ps
+base      ring_clk   SS      146.6              144.7 to 152.0           +5.4 ps (200 registers)
+base      ring_clk   TT      109.0              107.6 to 113.6           +4.6 ps
+base      ring_clk   FF      88.3               86.5 to 92.3             +4.0 ps
+final     clk        SS      277.3              149.8 to 310.6           +33.2 ps (6,275 registers)
+final     clk        TT      204.4              111.2 to 236.1           +31.7 ps
+final     clk        FF      163.9              87.8 to 194.4            +30.5 ps
+final     ring_clk   SS      160.0              157.8 to 165.6           +5.6 ps
+final     ring_clk   TT      117.7              116.2 to 121.2           +3.5 ps
+final     ring_clk   FF      94.2               92.2 to 96.3             +2.1 ps
 ========  =========  ======  =================  =======================  ============================
 
 The port registers, which launch and capture every flit port, stay within the figure of the last
 column of the mean arrival; sign-off's limit for that spread is 47 ps on ``clk`` and 200 ps on
 ``ring_clk``. The eight SRAMs are clocked ahead of the flops that launch their inputs (the SRAM clock
-lead), by at least 53.8 ps (base) and 67.4 ps (final) at FF. Release 1.0's trees were shorter: its
-mean arrivals at SS were 260.1 ps (base) and 275.0 ps (final).
+lead), by at least 53.0 ps (base) and 54.0 ps (final) at FF. The mean arrivals at SS were 280.7 ps
+(base) and 308.1 ps (final) in release 1.1 and 260.1 and 275.0 ps in release 1.0.
 
 The top's tree must therefore reach each copy's ``clk`` pin one mean arrival ahead of the neighbours'
 registers that talk to the copy (the table's mean, per corner), or take the difference out of the port
@@ -141,18 +146,18 @@ on sign-off's extraction; in shift mode with the clock gates open, as sign-off t
 ========  =======  ======  =====================================  ======================================
 revision  mode     corner  inputs, worst (ps)                     outputs, worst (ps)
 ========  =======  ======  =====================================  ======================================
-base      func     SS      24.5 (``phy_tx_ready``)                99.2 (``ring_out_data[8]``)
-base      func     TT      12.5 (``ring_in_data[4]``)             66.0 (``ring_out_data[8]``)
-base      func     FF      4.9 (``ring_in_data[4]``)              47.3 (``ring_out_data[8]``)
-base      shift    SS      24.5 (``phy_tx_ready``)                99.2 (``ring_out_data[8]``)
-base      shift    TT      12.5 (``ring_in_data[4]``)             66.0 (``ring_out_data[8]``)
-base      shift    FF      4.9 (``ring_in_data[4]``)              47.3 (``ring_out_data[8]``)
-final     func     SS      25.4 (``phy_rx_data[650]``)            93.4 (``tl_rx_data[748]``)
-final     func     TT      14.0 (``phy_rx_data[708]``)            62.9 (``tl_rx_data[100]``)
-final     func     FF      6.0 (``phy_rx_data[708]``)             44.8 (``tl_rx_data[100]``)
-final     shift    SS      25.4 (``phy_rx_data[650]``)            93.4 (``tl_rx_data[748]``)
-final     shift    TT      14.0 (``phy_rx_data[708]``)            62.9 (``tl_rx_data[100]``)
-final     shift    FF      6.0 (``phy_rx_data[708]``)             44.8 (``tl_rx_data[100]``)
+base      func     SS      25.5 (``phy_rx_data[905]``)            106.1 (``ring_out_data[15]``)
+base      func     TT      19.7 (``phy_rx_data[905]``)            71.5 (``ring_out_data[15]``)
+base      func     FF      13.4 (``phy_rx_data[905]``)            47.5 (``phy_tx_data[183]``)
+base      shift    SS      25.5 (``phy_rx_data[905]``)            106.1 (``ring_out_data[15]``)
+base      shift    TT      19.7 (``phy_rx_data[905]``)            71.5 (``ring_out_data[15]``)
+base      shift    FF      13.4 (``phy_rx_data[905]``)            47.5 (``phy_tx_data[183]``)
+final     func     SS      26.3 (``phy_rx_data[905]``)            81.1 (``tl_rx_data[825]``)
+final     func     TT      14.5 (``ring_in_data[4]``)             54.1 (``tl_rx_data[825]``)
+final     func     FF      3.7 (``tl_tx_data[776]``)              38.5 (``tl_rx_data[825]``)
+final     shift    SS      26.3 (``phy_rx_data[905]``)            81.1 (``tl_rx_data[825]``)
+final     shift    TT      14.5 (``ring_in_data[4]``)             54.1 (``tl_rx_data[825]``)
+final     shift    FF      3.7 (``tl_tx_data[776]``)              38.5 (``tl_rx_data[825]``)
 ========  =======  ======  =====================================  ======================================
 
 The shift mode leaves the same hold slack as the functional mode:
@@ -235,46 +240,49 @@ Timing models
 
 The Liberty models, one per mode and corner, are written from the routed block, each in a session
 with one corner's libraries and sign-off's extraction, from the constraints less their driving cell.
-``make check-models`` (``flow/check_models.tcl``, Own checks, section Pin file and timing model
-checks) compares every data port of each model with the block's own timing: the routed netlist,
-sign-off's extraction and the mode's constraints with the neighbour's BUFx2 on the inputs, less the
-clock uncertainty, which the top adds itself. At an input it compares the setup and hold
-constraints, at an output the late and early clock-to-output delays, both edges. A model figure may
-be up to 28 ps pessimistic and up to 5 ps optimistic, and any figure outside these bounds fails,
-whatever its cause.
+Each input pin's capacitance is written as the extraction gives it: the boundary buffer's input and
+the wire from the pin to it. ``make check-models`` (``flow/check_models.tcl``, Own checks, section
+Pin file and timing model checks) compares every data port of each model with the block's own
+timing: the routed netlist, sign-off's extraction and the mode's constraints with the neighbour's
+BUFx2 on the inputs, less the clock uncertainty, which the top adds itself. At an input it compares
+the setup and hold constraints, at an output the late and early clock-to-output delays, both edges.
+A model figure may be up to 28 ps pessimistic and up to 5 ps optimistic, and any figure outside
+these bounds fails, whatever its cause.
 
-Results of run r42, with 16,928 figures compared in each set. Every worst optimism is at an input's
+Results of run r45, with 16,928 figures compared in each set. Every worst optimism is at an input's
 hold constraint:
 
 ========  =========  =======  ===========================================  =======
 revision  set        outside  worst optimism                               verdict
 ========  =========  =======  ===========================================  =======
-base      func SS    3,570    60.22 ps (``tl_tx_data[542]``)                fail
-base      func TT    3,462    49.83 ps (``tl_tx_data[448]``)                fail
-base      func FF    3,262    45.61 ps (``tl_tx_data[408]``)                fail
-final     func SS    3,743    56.31 ps (``tl_tx_data[688]``)                fail
-final     func TT    3,640    46.51 ps (``phy_rx_data[82]``)                fail
-final     func FF    3,450    42.47 ps (``phy_rx_data[82]``)                fail
+base      func SS    4        12.84 ps (``phy_rx_data[241]``)               fail
+base      func TT    4        12.00 ps (``phy_rx_data[241]``)               fail
+base      func FF    4        11.07 ps (``phy_rx_data[241]``)               fail
+final     func SS    0        2.77 ps (``tl_tx_data[710]``)                 pass
+final     func TT    0        2.73 ps (``tl_tx_data[710]``)                 pass
+final     func FF    0        2.48 ps (``tl_tx_data[710]``)                 pass
 ========  =========  =======  ===========================================  =======
 
-Each shift set gives the counts and extremes of the functional set at its corner. Release 1.0's
-models fail the same check, with 2,910 (base) and 3,482 (final) figures outside the bounds at SS and
-up to 55.4 and 57.5 ps of optimism.
+Each shift set gives the counts and extremes of the functional set at its corner. Release 1.1's
+models had 3,570 (base) and 3,743 (final) figures outside the bounds at SS, up to 60.2 and 56.3 ps
+optimistic.
 
 What the comparison shows, and what the top should do about it:
 
-* Every figure outside the bounds is at an input. The outputs' clock-to-output delays agree with the
-  block within 2.4 ps in both revisions.
-* At an input whose pin drives a long wire, the model's hold constraint is below the block's, and
-  its setup constraint above it by about as much. The model represents the pin by a capacitance,
-  and under the neighbour's BUFx2 that lumped load takes longer to drive than the routed net, whose
-  resistance shields part of its capacitance from the driver. The error grows with the wire: on run r40's
-  base at SS it stayed under 2.5 ps on the pins with less than 4 fF of wire, and above 12 fF it
-  exceeded 5 ps in all but one of 1,688 hold figures (run record, section r41). The bus registers and their hold buffers sit tens of microns from their pins, and
-  the pins under the SRAM pairs are routed round the SRAMs. A top that times the block with the
-  models must therefore time hold at the bus, scan and ring inputs flat, with the netlist and
-  extraction, or keep the worst optimism of the table as hold margin there. The pessimism on the
-  setup side costs the top margin only.
+* Every input but the clocks drives one buffer in the nearest free row place to its pin (Floorplan,
+  section Boundary buffers), and the router keeps the pin's net short, so the model's lumped pin
+  capacitance stands for a short wire: 14 um of wire at the median in both revisions, and under
+  6.5 fF on every input pin net but two of the base's (``make pin-nets``).
+* The figures outside the bounds are the hold constraints, at both edges, of two inputs of the
+  base, ``phy_rx_data[237]`` and ``phy_rx_data[241]``, whose pins lie under SRAM pair 3 and whose
+  nets the router left 71 and 72 um long, round the crowded feet of the pair. At such an input the
+  model's hold constraint is below the block's, by up to the worst optimism in the table: the model
+  represents the pin by a capacitance, and under the neighbour's BUFx2 that lumped load takes longer
+  to drive than the routed net, whose resistance shields part of it. A top that times the block with
+  the models should time hold at these inputs flat, with the netlist and extraction, or keep the
+  worst optimism of the table as hold margin there. At every other port the models hold within their
+  bounds.
+* The pessimism on the setup side costs the top margin only.
 * The shift models equal the functional ones within 0.1 ps (the model writer times the same
   registers in both modes), and so does the block in shift mode once its clock gates pass the clock.
 * The clock-to-output arcs are nominal delays; OpenSTA at the top applies its cell derate to them,
@@ -321,4 +329,5 @@ file                                      content
 The scan chain order is ``4_cts_scan_chains.txt`` in ``build/layout`` and ``build/final/layout``
 (release 1.0 had its chains in location order, in ``scan_chains.txt``). The model check's full tables
 are in ``build/checks/models`` and ``build/final/checks/models`` (``report.txt``, with every figure in
-the ``.records`` files).
+the ``.records`` files), and the routed wire of every input pin's net in ``build/checks/pin_nets.txt``
+and ``build/final/checks/pin_nets.txt`` (``make pin-nets``).

@@ -117,8 +117,8 @@ place of a bus bit's buffer, which drives those gates at once, so that the input
 buffer tree that the repair builds behind its BUFx12f. The other control inputs drive one or two
 gates, as a bus bit does.
 
-Setup slack of each control input at SS in the base of run r43o (sign-off's extraction, functional
-mode):
+Setup slack of each control input at SS in the base of release 1.2 (run r45, sign-off's extraction,
+functional mode; the base of run r43o gave the same layout):
 
 ===================  =====  ===================  ===========
 input                loads  boundary buffer      setup slack
@@ -136,6 +136,9 @@ input                loads  boundary buffer      setup slack
 ``ring_rst_n``       2      BUFx4f_ASAP7_75t_R   1,310.1 ps
 ``ring_in_valid``    1      BUFx4f_ASAP7_75t_R   1,996.7 ps
 ===================  =====  ===================  ===========
+
+In the final revision of run r45 the worst setup path of the block starts at ``phy_tx_ready`` and
+runs through its BUFx12f to ``u_egress.spare_last``, at +15.6 ps.
 
 Transmit pipeline
 -----------------
@@ -420,11 +423,15 @@ further, so we keep 3. Throughput and the replay bound are the same at both
 values, as the testbench measures.
 
 The plan's 48,000 placed cells was an estimate. The routed blocks of release
-1.1 (run r42, ``make cell-breakdown``) hold 40,168 cells in the base and 41,139
-in the final revision, against 44,586 and 44,654 in release 1.0 (run r37). Release
-1.0 stitched the scan chains by location alone and so spent 3,332 and 3,798 hold
-buffers on shift links, and its hold repair padded ends that already met the
-margin.
+1.2 (run r45, ``make cell-breakdown``) hold 42,744 cells in the base and 42,604
+in the final revision, against 40,168 and 41,139 in release 1.1 (run r42) and
+44,586 and 44,654 in release 1.0 (run r37). Release 1.2 adds a boundary buffer
+at each of the 2,118 inputs other than the clocks (section Input boundary), a
+kind of its own below; the port hold buffers, which they were meant to take
+over, did not fall, because a boundary buffer adds too little delay at the fast
+corner. Release 1.0 stitched the scan chains by location alone and so spent
+3,332 and 3,798 hold buffers on shift links, and its hold repair padded ends
+that already met the margin.
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +440,11 @@ margin.
      - base
      - final
    * - logic from synthesis
-     - 16,935
-     - 16,865
+     - 16,859
+     - 16,899
    * - logic rebuilt by repair
-     - 224
-     - 252
+     - 219
+     - 182
    * - flops
      - 15,143
      - 15,212
@@ -445,20 +452,23 @@ margin.
      - 106
      - 106
    * - clock tree buffers (with the SRAM clock buffers)
-     - 733
-     - 976
+     - 762
+     - 983
    * - hold buffers
-     - 2,094
-     - 2,768
+     - 2,764
+     - 2,221
    * - repair buffers
-     - 4,874
-     - 4,901
+     - 4,729
+     - 4,840
+   * - boundary buffers (BUFx4f, BUFx8, BUFx12f)
+     - 2,118 (1,475, 636, 7)
+     - 2,118 (1,374, 737, 7)
    * - port and scan-out buffers
-     - 59
-     - 59
+     - 44
+     - 43
    * - placed cells
-     - 40,168
-     - 41,139
+     - 42,744
+     - 42,604
 
 The hold buffers sit mostly at the ports, in the two streets next to the
 transmit and receive pins.
@@ -470,24 +480,26 @@ transmit and receive pins.
      - base
      - final
    * - on input paths (street 1, street 4)
-     - 1,747 (603, 1,050)
-     - 1,718 (524, 1,075)
+     - 1,992 (571, 1,067)
+     - 1,888 (434, 1,127)
    * - on functional paths
-     - 292
-     - 984
+     - 681
+     - 273
    * - on shift links
-     - 55
-     - 66
+     - 91
+     - 60
 
 An input needs about 25 ps between its pin and its register at the fast
 corner, because its hold check launches at the mean clock arrival with a
 minimum input delay of 0 and captures at the register's late clock, with 8 ps
 of uncertainty and the 5 ps repair margin. Most functional hold buffers of the
-final revision sit on the SRAMs' read data into the read-path queue. There the
-SRAMs lead the registers by 67.4 to 79.2 ps at the fast corner, against 53.8 to
-64.9 ps in the base, since the final's flops are clocked later (a mean arrival
-of 189.9 ps against 171.1 ps) while its SRAM clocks arrive at 111 to 124 ps,
-against 108 to 114 ps in the base.
+base sit on the read data of SRAMs 0 and 1 (488 in street 1): no clock branch
+gives those SRAMs both 52 ps of lead and 55 ps of read hold slack at the tree,
+so they keep the branch with the most lead, 61.1 and 59.6 ps at the fast
+corner, with 19.6 and 22.5 ps of read hold slack before repair (Floorplan,
+section Clock tree). In release 1.1 the final revision's root-tapped branches
+put 637 hold buffers on the read data; its SRAMs now lead their registers by
+54.0 ps at least.
 
 Outline
 -------

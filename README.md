@@ -10,52 +10,90 @@ in-order flits to the transaction layer. It is one flat block in ASAP7 at
 
 ![Base revision, placed and routed](doc/layout.png)
 
-The picture is the base revision of release 1.1 (run r42), drawn by `flow/picture.tcl` with the
+The picture is the base revision of release 1.2 (run r45), drawn by `flow/picture.tcl` with the
 wires, grid and fillers hidden, so the eight SRAMs (green), the four logic streets and the placed
 cells show; it is reduced to 800 pixels. The final revision's picture is `doc/layout_final.png`.
 
-**Release 1.1, from run r42 on commit `4f22304`.** The commits after it up to `2fa2b49` change
-documents and records only. Later commits change the layout flow toward release 1.2, which is not
-made yet (see Work toward release 1.2); everything below that section describes release 1.1.
-`make release SIGNOFF_FLAGS=--record` on a clean clone of commit `4f22304` (run r42, 9,517 s)
-built the base and then the final revision from the RTL to GDS. Each ended in SIGNOFF PASS
-(`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), and `signoff run --release`
+**Release 1.2, from run r45 on commit `c8fcd2d`.** The commits after it change documents and
+records only. `make release SIGNOFF_FLAGS=--record` on a clean clone of that commit (run r45,
+8,218 s) built the base and then the final revision from the RTL to GDS. Each ended in SIGNOFF
+PASS (`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), and `signoff run --release`
 passed on both configurations. Every own check passed on both (reset X-check, scan shift,
 floorplan, clocks, pin file and its bad inputs, the model check's bad inputs, for the final revision
-the frozen macros and grid) except the timing model check, which fails on both and stands in
-`signoff/pending` (see Open findings), so `make` ended with an error. The run's sign-off record is
-`runs/signoff.csv`; the run record (runs, sections r41 and r42) has the attempts and the figures.
-What the top level needs to place the block, and the list of hand-off files of each revision with
-the target that writes them, are in [Integration](doc/integration.rst).
+the frozen macros and grid) but one: the timing model check passes on every set of the final
+revision and fails on the base's at two inputs, `phy_rx_data[237]` and `phy_rx_data[241]` (4 figures
+a set, up to 12.8 ps optimistic at SS). It stands in `signoff/pending` (see Open findings), so `make`
+ended with an error. The run's sign-off record is `runs/signoff.csv`; the run record (runs, sections
+r43 to r45) has the attempts and the figures. What the top level needs to place the block, and the
+list of hand-off files of each revision with the target that writes them, are in
+[Integration](doc/integration.rst).
 
-Release 1.0 (run r37) is rebuilt by `make release` from commit `f23274c`.
+Releases 1.1 (run r42) and 1.0 (run r37) are rebuilt by `make release` from commits `4f22304` and
+`f23274c`.
 
-## Work toward release 1.2
+## Changes since release 1.1
 
-The flow on main gives every input a fixed buffer beside its pin and leads the router to
-keep the pin's net short, so that the timing models hold at the inputs, and it chooses each SRAM's
-clock branch by its lead and by the hold slack on its read data (Floorplan, sections Boundary
-buffers and Clock tree; run record r43). The pins, outline, macros, grid, RTL and testbench do not
-change. Release 1.2 has not been run: the figures below come from layout runs with
-`signoff run --only slack,electrical` and the model check on their extraction (run r43o), not from a
-release.
+For the top level, release 1.2 keeps the pins, the pin file, the outline, the macros and the supply
+grid of both revisions, and brings new views: netlist, extraction, DEF, GDS and timing models. The
+final revision's timing models hold within their bounds at every port and the base's at every port
+but two inputs, against 3,570 (base) and 3,743 (final) figures a set outside them in release 1.1. A
+top can now time the block from its models and time hold flat only at those two inputs of the base
+(Integration, section Timing models). The clock insertion, the hold slack at the ports and the scan
+chain order changed (Integration, sections Clocks, Port budgets and Scan).
 
-| figure | 1.1 base | r43o base | 1.1 final | r43o final | source |
+- Every input but the clocks drives one fixed buffer in the nearest free row place to its pin, and
+  the router is led to keep the pin's net short: bounded to 1.15 times the pin-to-buffer distance
+  plus 2 um and routed first (Floorplan, section Boundary buffers; run record r43). The routed wire
+  of an input pin's net fell from 63 um (base) and 66 um (final) at the median to 14 um, and the
+  pin nets over 8 fF of wire from 1,501 and 1,596 to 2 (base) and none (final).
+- Each SRAM's clock branch is chosen by its lead over the registers that launch into it and by the
+  hold slack on its read data, isolated from the tree where the lead allows (Floorplan, section
+  Clock tree). The final revision's functional hold buffers fell from 984 to 273 and its
+  mean clock arrival at SS from 308 to 277 ps.
+- The ECO routes again, bounded and first, the nets that its repairs leave over a limit once routed,
+  the pin nets that came out long, and the nets of register clock pins over the tree's slew limit
+  (Floorplan, section Routing).
+- `make pin-nets` reports the routed wire of every input pin's net by group, and `make
+  cell-breakdown` counts the boundary buffers as a kind of their own.
+
+Each release's figures from its own release run (the cell kinds from `make cell-breakdown`):
+
+| figure | 1.1 base | 1.2 base | 1.1 final | 1.2 final | source |
 |---|---|---|---|---|---|
-| setup at SS, hold at FF | +18.5, +4.9 ps | +29.3, +9.9 ps | +26.7, +6.0 ps | +18.7, +4.4 ps | sign-off slack |
-| model check at SS: figures outside, worst optimism | 3,570, 60.2 ps | 4, 12.8 ps | 3,743, 56.3 ps | 5, 8.1 ps | `make check-models` |
-| input pin nets: median and longest wire | 63 um, 176 um | 14 um, 72 um | 66 um, 185 um | 14 um, 59 um | `make pin-nets` |
-| placed cells (boundary buffers) | 40,168 | 42,744 (2,118) | 41,139 | 42,604 (2,118) | `make cell-breakdown` |
-| hold buffers: ports, functional | 1,747, 292 | 1,992, 681 | 1,718, 984 | 1,888, 273 | `make cell-breakdown` |
+| setup at SS | +18.5 ps | +29.3 ps | +26.7 ps | +15.6 ps | sign-off slack |
+| hold at FF | +4.9 ps | +9.9 ps | +6.0 ps | +3.7 ps | sign-off slack |
+| shift mode, setup at SS | +636 ps | +547 ps | +664 ps | +589 ps | sign-off slack |
+| placed cells | 40,168 | 42,744 | 41,139 | 42,604 | sign-off size |
+| boundary buffers (BUFx4f, BUFx8, BUFx12f) | none | 2,118 (1,475, 636, 7) | none | 2,118 (1,374, 737, 7) | `make cell-breakdown` |
+| standard-cell area | 7,655 um2 | 7,948 um2 | 7,732 um2 | 7,951 um2 | sign-off size |
+| hold buffers: shift links, ports, functional | 55, 1,747, 292 | 91, 1,992, 681 | 66, 1,718, 984 | 60, 1,888, 273 | `make cell-breakdown` |
+| repair buffers | 4,874 | 4,729 | 4,901 | 4,840 | `make cell-breakdown` |
+| clock tree buffers | 733 | 762 | 976 | 983 | `make cell-breakdown` |
+| power | 93.3 mW | 97.8 mW | 93.6 mW | 97.9 mW | sign-off power |
+| static IR drop | 1.67% | 2.21% | 1.67% | 2.02% | sign-off ir |
+| wire length | 686 mm | 707 mm | 679 mm | 709 mm | sign-off routing |
 | mean clock arrival at SS | 281 ps | 282 ps | 308 ps | 277 ps | `make check-clocks` |
-| least SRAM lead at FF | 53.8 ps | 53.0 ps | 67.4 ps | 54.1 ps | `make check-clocks` |
+| least SRAM lead at FF | 53.8 ps | 53.0 ps | 67.4 ps | 54.0 ps | `make check-clocks` |
+| SLVT share | 2.65% | 2.22% | 2.79% | 2.71% | `make check-clocks` |
+| input pin nets: median and longest wire | 63 um, 176 um | 14 um, 72 um | 66 um, 185 um | 14 um, 26 um | `make pin-nets` |
+| model check at SS: figures outside, worst optimism | 3,570, 60.2 ps | 4, 12.8 ps | 3,743, 56.3 ps | 0, 2.8 ps (passes) | `make check-models` |
 
-Open before release 1.2: the models still miss at the two to four pin nets a revision that the
-router leaves 45 to 72 um long, the base's functional hold buffers exceed the aim of 400, and the
-final's sign-off slack lies below release 1.1's within the flow's margins (run record r43, section
-Where the flow stands).
+Against release 1.1, release 1.2 keeps sign-off, shift timing, the port budgets, the port registers'
+spread within its limit, the SLVT share, DRC and LVS, the frozen outline, pins, macros and grid of
+the final, the bench figures and the shift-link hold buffers within 500. These moved:
 
-## Changes since release 1.0
+- the base's functional hold buffers rose from 292 to 681, above the aim of 400, since SRAMs 0 and
+  1 keep their clock lead on branches with little read hold slack (run r44a tried the other way);
+- the port hold buffers did not fall, since a boundary buffer adds too little delay at FF to stand
+  for the 25 ps that an input needs;
+- the static drop rose to 2.21% (base) and 2.02% (final) on VDD, within the 3% limit, at the clock
+  root, where the isolation buffers of four SRAM branches stand beside it (run r44);
+- power rose by about 4.5 mW a revision, with the 2,118 boundary buffers;
+- the final's setup and hold slack at sign-off (+15.6 and +3.7 ps) lie below release 1.1's (+26.7
+  and +6.0 ps), within the flow's margins, and its port registers spread 33.2 ps around the mean
+  arrival, against 10.5 ps, within the limit of 47 ps.
+
+## Changes from release 1.0 to 1.1
 
 For the top level, release 1.1 keeps the pins, the pin file, the outline, the macros and the supply
 grid of both revisions, and brings new views: netlist, extraction, DEF, GDS and timing models. The
@@ -105,63 +143,71 @@ The base RTL is frozen at commit `fdbf009`. The final revision is that RTL and t
 patches in `eco/final/` (selective replay), built by `make REVISION=final` in `build/final` inside
 the base's outline (core 309.744 by 88.290 um, die 311.904 by 92.070 um), pins, macros and grid.
 
-## Targets and results of release 1.1
+## Targets and results of release 1.2
 
 | target | limit | base | final | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps | +18.5 ps | +26.7 ps | sign-off slack |
-| hold at FF | 0 | +4.9 ps | +6.0 ps | sign-off slack |
-| shift mode, setup at SS | 10 ns | +636 ps | +664 ps | sign-off slack |
+| core clock, setup at SS | 941 ps | +29.3 ps | +15.6 ps | sign-off slack |
+| hold at FF | 0 | +9.9 ps | +3.7 ps | sign-off slack |
+| shift mode, setup at SS | 10 ns | +547 ps | +589 ps | sign-off slack |
 | TL transmit to PHY transmit | 5 cycles | 5 | 5 | bench `latency` |
 | NAK (and selective NAK) to first resent beat | 8 cycles | 6 | 6 | bench `nak`, `selective` |
 | transmit and receive rate | 2.0 cycles a flit | 2.000, 2.000 | 2.000, 2.000 | bench `workload` |
-| placed cells | about 48,000 (ceiling 96,000) | 40,168 | 41,139 | sign-off size |
+| placed cells | about 48,000 (ceiling 96,000) | 42,744 | 42,604 | sign-off size |
 | utilization, base definition | 44% (final about 48%) | 44.02% | 44.30% | `make check-floorplan` |
-| SLVT share | 25% of cells | 2.65% | 2.79% | `make check-clocks` |
-| static IR drop | 3% a rail | 1.67% | 1.67% | sign-off ir |
-| SRAM clock lead at FF | 40 ps | 53.8 ps | 67.4 ps | `make check-clocks` |
-| port registers around the mean arrival | 47 ps | 19.0 ps | 10.5 ps | sign-off clocks |
-| clock insertion at SS (mean) | | 281 ps | 308 ps | `make check-clocks` |
-| power | | 93.3 mW | 93.6 mW | sign-off power (SRAMs at 4 mW each) |
+| SLVT share | 25% of cells | 2.22% | 2.71% | `make check-clocks` |
+| static IR drop | 3% a rail | 2.21% | 2.02% | sign-off ir |
+| SRAM clock lead at FF | 40 ps | 53.0 ps | 54.0 ps | `make check-clocks` |
+| port registers around the mean arrival | 47 ps | 14.9 ps | 33.2 ps | sign-off clocks |
+| register clock slew at TT | 60 ps | 35.5 ps | 33.3 ps | sign-off clocks |
+| clock insertion at SS (mean) | | 282 ps | 277 ps | `make check-clocks` |
+| power | | 97.8 mW | 97.9 mW | sign-off power (SRAMs at 4 mW each) |
 | scan | 40 chains, at most 450 | 15,143 flops, shift passes | 15,212 flops, shift passes | `make scan-check` |
 | DRC, LVS | no new class of error | pass | pass | sign-off drc, lvs |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% | 100% lines, 99.6% branches | 100% lines and branches | sign-off coverage |
 | pins, LEF against pin file | equal | 4,235 equal | 4,235 equal, and equal to the base's | `make check-pins` |
-| timing models against the block | 5 ps optimistic, 28 pessimistic | 6 sets fail | 6 sets fail | `make check-models` |
+| timing models against the block | 5 ps optimistic, 28 pessimistic | 6 sets fail at 2 inputs | 6 sets pass | `make check-models` |
 | frozen outline, pins, macros, grid | unchanged | | equal | sign-off frozen, `make check-frozen` |
 
 ## Open findings
 
-Sign-off passes on both revisions of run r42. What is open is listed with its figure and cause;
+Sign-off passes on both revisions of run r45. What is open is listed with its figure and cause;
 `signoff/pending` holds the one own check that fails:
 
-- Timing models at the bus, scan and ring inputs (`check-models` in `signoff/pending`). Under the
-  neighbour's BUFx2 the block's hold requirement at an input whose pin drives a long wire is above
-  the model's, by up to 60.2 ps at SS in the base (`tl_tx_data[542]`) and 56.3 ps in the final
-  (`tl_tx_data[688]`), and 3,570 and 3,743 figures a set at SS lie outside the bounds. The model
-  gives the pin a capacitance, and the driver takes longer over that lumped load than over the
-  routed net, whose resistance shields part of it; the error passes 5 ps at about 8 to 12 fF of
-  wire. Three approaches failed: a buffer at every input pin in five forms (runs r39b to r39f)
-  closed the base but not the final, and on r39d's final it still left 111 inputs outside the
-  bounds, whose pins lie under the SRAM pairs and whose nets the router takes over the SRAMs
-  (118 to 188 um of wire for buffers 22 um away, run r41); clocking the input registers earlier
-  (run r39g) only moved the hold buffers; and with the pins and macros frozen no row lies closer to
-  those pins. A top that uses the models must time hold flat at the inputs (Integration, section
-  Timing models).
-- Port hold buffers: 1,747 in the base and 1,718 in the final, on about 1,500 inputs. Their cause
-  is the interface budget (a minimum input delay of 0 from the mean arrival, 8 ps of uncertainty
-  and the derates on the unshared clock path): an input needs about 25 ps between pin and register
-  at FF. The tree stage repairs them on placement wires, which take each pin's net as a straight
-  line, so the routed inputs that carry buffers keep 29.0 ps of hold slack at the median. Leaving
-  the input hold repair to global route (run r41c) made the ECO drift on both revisions, so the
-  flow keeps it at the tree stage.
-- The base's setup slack (+18.5 against +26.1 ps) and hold slack (+4.9 against +5.8 ps), and the
-  final's hold slack (+6.0 against +6.3 ps), are below release 1.0's figures, within the same
-  margins (see above). The clock trees are longer than release 1.0's (mean arrival at SS 281 and
-  308 ps against 260 and 275 ps), and the final's SRAMs lead their registers by 67 to 79 ps at FF,
-  which puts most of its 984 functional hold buffers on the SRAM read data (Specification, section
-  Size).
+- Timing models at two inputs of the base (`check-models` in `signoff/pending`): `phy_rx_data[237]`
+  and `phy_rx_data[241]`, whose pins lie under SRAM pair 3 and whose nets the router left 71 and
+  72 um long, round the crowded feet of the pair, against a bound of about 22 um. Their hold
+  constraints in the models are up to 12.8 ps optimistic at SS (4 figures a set, the bound is 5 ps).
+  Every other input pin net of both revisions holds under 6.5 fF of wire, and the final revision's
+  models pass on every set. Four approaches were taken at these nets (run record r43): the boundary
+  buffers with the router's bound, routing the long pin nets again in the ECO (r43m to r43o), and
+  routing again 1,713 (r43p) or 691 (r43q) of their neighbours, which brought the pin nets within
+  their bounds on routes that did not close. The strip at the feet of the SRAM pairs holds the
+  escapes of every pin under the pair, and the pins, macros and grid are frozen. A top that uses the
+  base's models should time hold at those two inputs flat or keep 12.8 ps of hold margin there
+  (Integration, section Timing models).
+- The base's functional hold buffers: 681 against the aim of 400 (the final has 273). SRAMs 0 and 1
+  have no clock branch that keeps both 52 ps of lead and 55 ps of read hold slack at the tree, so
+  they keep the branch with the most lead (59.6 to 61.1 ps) and their read data takes 488 hold
+  buffers in street 1. Taking the branch with the most read hold slack at the lead floor (run r44a)
+  saved 68 of them and drew a route with eight long pin nets instead of two.
+- Static IR drop: 2.21% (base) and 2.02% (final) on VDD, within the 3% limit, against 1.67% and
+  1.60% in release 1.1. The worst spot is the clock root, beside which the tree stage places the
+  isolation buffers of four SRAM branches (run r44). Spreading them drew a new route with 18 long
+  pin nets after the first ECO round (run r44b), so they stay; the top keeps 0.79% (base) and 0.98%
+  (final) of the chip's budget on VDD.
+- Port hold buffers: 1,992 in the base and 1,888 in the final, in 1,698 and 1,636 chains, against
+  1,747 and 1,718 in release 1.1. Their cause is the interface budget (a minimum input delay of 0 from the
+  mean arrival, 8 ps of uncertainty and the derates on the unshared clock path): an input needs about
+  25 ps between pin and register at FF, and a boundary buffer adds too little of it to replace them.
+- The final's setup and hold slack at sign-off (+15.6 and +3.7 ps) lie below release 1.1's (+26.7
+  and +6.0 ps), within the same margins; its worst setup path runs from `phy_tx_ready` through its
+  BUFx12f (Specification, section Input boundary). Its port registers spread 33.2 ps around the
+  mean arrival at SS, against 10.5 ps in release 1.1 and the limit of 47 ps.
+- The ECO calls for a round while a pin net is over 1.5 times its bound, though routing such a net
+  again has not shortened it on its own (runs r43n, r43o): the base runs all six rounds with its
+  two long pin nets, which costs time only.
 - The models leave out exceptions given with -through or -to (the ring's crossing bounds stay
   inside the block), and paths through an SRAM rest on its typical-only view: figures there are
   estimates at SS and FF.
@@ -174,9 +220,11 @@ Sign-off passes on both revisions of run r42. What is open is listed with its fi
 - The drc check samples 64 of 320 windows a draw.
 - The ECO's repair rounds still drift on some changes: the repairs time new nets as straight wires,
   which the router then takes round the SRAMs, and in runs r41c and r41d a single pin over its
-  limit cost a round 100 ps. The release's flow closes both revisions in three rounds.
+  limit cost a round 100 ps. The release's flow closes the final in two rounds and the base's
+  violations in two.
 - Cell counts: the final revision adds 69 flops and about 51 synthesized cells, not the planned 8%;
-  placed cells are about 41,000 against the estimate of 48,000, as measured.
+  placed cells are about 42,700 against the estimate of 48,000, as measured, 2,118 of them boundary
+  buffers.
 
 ## Building
 
