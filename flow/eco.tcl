@@ -8,6 +8,7 @@ read_sdc $func_sdc
 set_slow_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::lead_bounds [pin_net_bounds]
+set ::lead_layers {}
 run_hook lead_nets
 
 # Fillers can break spacing to the wires beside them, and routing may have left markers: the router goes on
@@ -41,6 +42,8 @@ proc routed_state {} {
   puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins over their limits (%d register clock pins),\
  %d pin nets over their bound" $setup $hold $violations $clock_pins [llength $long]]
   set ::limit_nets [lsort -unique [concat $::limit_nets $long]]
+  set ::long_nets $long
+  set ::timing_clean [expr {$setup >= 0 && $hold >= 0 && $violations == 0}]
   if {$::final_check} {
     return [expr {$setup < 0 || $hold < 0 || $violations > 0}]
   }
@@ -137,6 +140,65 @@ proc reroute_nets {nets} {
   return $bounds
 }
 
+# Pin nets that the router took past their bound, routed again on the strip's layers without their old wire, as
+# a trial: taken back if the router's passes leave violations. Rerouted with their old wire and no layers, such
+# nets kept their route over the SRAM pair (runs r43n to r45), and without it they pushed their neighbours up
+# (r45a). Returns whether the new routes were kept.
+proc route_in_strip {nets} {
+  global build filler_cells
+  set block [ord::get_db_block]
+  set bounds [pin_net_bounds]
+  run_hook trial_begin
+  remove_fillers
+  global_route -start_incremental
+  set ::lead_bounds {}
+  set ::lead_layers {}
+  foreach name $nets {
+    dict set ::lead_bounds $name [dict get $bounds $name]
+    dict set ::lead_layers $name $::strip_pin_layers
+    set net [$block findNet $name]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set fixed [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $fixed
+    }
+    $net setDoNotTouch $held
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  run_hook lead_nets
+  global_route -end_incremental
+  detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+    if {[file size $build/6_eco_drc.rpt] == 0} {
+      break
+    }
+  }
+  if {[file size $build/6_eco_drc.rpt] != 0} {
+    set ::trial_keep 0
+    run_hook trial_end
+    file delete $build/6_eco_drc.rpt
+    close [open $build/6_eco_drc.rpt w]
+    puts "strip: [llength $nets] pin nets routed on $::strip_pin_layers left router violations, taken back\
+ ([join $nets {, }])"
+    return 0
+  }
+  set ::trial_keep 1
+  run_hook trial_end
+  puts "strip: [llength $nets] pin nets routed again on $::strip_pin_layers ([join $nets {, }])"
+  save_stage 6_eco
+  return 1
+}
+
 # A repair moves only the cells it changes, and reroutes only their nets. Rerouted nets can break a limit
 # again, so rounds run until none is left, up to six (the r34 final revision needed five), and the stage fails
 # if a violation is still left after them.
@@ -147,6 +209,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {![routed_state]} {
     set clean 1
     break
+  }
+  # A round whose only fault is a long pin net routes it in the strip, and ends the ECO if that is taken back
+  if {$::timing_clean} {
+    puts "strip round $round"
+    if {![route_in_strip $::long_nets]} {
+      set clean 1
+      break
+    }
+    continue
   }
   puts "repair round $round"
   remove_fillers

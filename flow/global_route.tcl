@@ -7,6 +7,7 @@ read_sdc $func_sdc
 set_slow_wire_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::lead_bounds [pin_net_bounds]
+set ::lead_layers {}
 run_hook lead_nets
 
 global_route -congestion_report_file $build/5_1_grt_congestion.rpt

@@ -56,6 +56,10 @@ set pin_net_stretch 1.15
 set pin_net_allowance 2.0
 # The ECO routes a pin net again when it comes out longer than this times its bound
 set long_pin_net 1.5
+# A pin net under an SRAM that the router took past its bound is routed again on the strip's layers, M2 to M4 with
+# M3 for the turns, which the SRAMs block above the strip. Held to them from global route on, all 1,111 such nets
+# stayed short, but the ECO's reroutes then found no room at the feet of the third pair (run r46).
+set strip_pin_layers M2-M4
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
