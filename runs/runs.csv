@@ -81,3 +81,8 @@ r44b,"base of r43o from its placed database, each SRAM isolation buffer 5.4 um f
 r44c,"final of r44 from its filled layout, ECO with register clock pins held to 50 ps at SS (6 threads, a trial)",309.744x88.290,eco,14.8,,5.3,,,,,,"3 register clock pins over 50 ps before the ECO, none after the first round; clean after two rounds with no pin net over its bound","adopted as c8fcd2d; release 1.2 (r45)"
 r45,"base and final from c8fcd2d, make release on a clean clone",309.744x88.290,signoff+release,29.3,0.0,9.9,0,0,42744,44.0,8218,"SIGNOFF PASS on both (final +15.6 ps, hold +3.7 ps, 42,604 cells); signoff run --release passed on both; check-models passes every set of the final (worst optimism 2.77 ps) and fails every set of the base at phy_rx_data[237] and [241] (4 figures, 12.84 ps at SS); static drop 2.21% and 2.02% on VDD","release 1.2"
 r45a,"base of r45 from its filled layout, ECO reroute takes the long pin nets' wire too (a probe, 6 threads)",309.744x88.290,eco (stopped),15.7,,10.3,,,,,,"after three rounds phy_rx_data[237] and [241] within their bounds, phy_rx_data[106] and [58] long instead (68.3 and 60.0 um); stopped","not adopted"
+r46a,"base and final of r45 from their clock trees, every pin net under an SRAM (1,111) held to M2-M4 from global route on (7 threads)",309.744x88.290,eco (base failed),23.6,,6.2,0,0,,,,"guides reach at most 12.0 um (36.5 in r45); no pin net over its bound after detailed route; final closed, sign-off slack/electrical/ir pass, models pass every set (worst 4.46 ps); base's second ECO round left 80 router violations at the feet of SRAM pair 3 (81 with the layers dropped in the ECO, 129 then 215 with the violations' nets routed again globally), extraction refused (RCX-0577)","hold only the pin nets that climb"
+r46b,"as r46a, but only the pin nets whose global route climbed more than 2 um above the strip and their buffer held to M2-M4 and routed again (37 base, 29 final)",309.744x88.290,eco (base failed),,,,0,,,,,"no pin net over its bound after detailed route; final's ECO closed in two rounds (router's extraction +9.8, +7.2 ps); base's second ECO round left 61 violations at the west foot of pair 3 and the east foot of pair 1","route in the strip only the nets that come out long, in the ECO"
+r46c,"base and final of r45 from their filled layouts, the ECO routes pin nets over their bound again on M2-M4 without their old wire once timing and limits are clean, as a trial taken back on router violations (7 threads)",309.744x88.290,signoff slack,31.4,,9.9,,0,42744,,,"base: strip rounds 3 and 4 routed phy_rx_data[241], [237] and then [226] within their bounds; sign-off slack/electrical/ir pass; models pass every set (worst 4.23 ps at SS); longest pin net 36.1 um (7.1 fF); final ECO and layout equal to r45's","adopted as c9f5664"
+r46d,"base of r45 from its placed database, the tree stage up to the SRAM branches with every branch tried printed (a probe)",309.744x88.290,cts probe,,,,,,,,,"SRAMs 0 and 1: branches with 52 ps of lead leave at most 34.5 and 22.5 ps of read hold slack, those with 55 ps of read hold keep at most 33.0 and 39.0 ps of lead","flow unchanged; base functional hold buffers stay at 681"
+r47,"base and final from c9f5664, make release on a clean clone",309.744x88.290,signoff+release,31.4,0.0,9.9,0,0,42744,44.0,8475,"SIGNOFF PASS on both (final +15.6 ps, hold +3.7 ps, 42,604 cells, the same layout as r45's); signoff run --release passed on both; check-models passes every set of both (worst optimism 4.23 ps base, 2.77 ps final); make release exit 0; static drop 2.22% and 2.02% on VDD","release 1.2"

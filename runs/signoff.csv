@@ -11,11 +11,11 @@ culantro_rpl,exceptions,10
 culantro_rpl,hold_slack_ns,0.009901
 culantro_rpl,max_delays_ns,0.941
 culantro_rpl,period_ns,0.941
-culantro_rpl,power_mw,97.8103
-culantro_rpl,setup_slack_ns,0.029319
+culantro_rpl,power_mw,97.8324
+culantro_rpl,setup_slack_ns,0.031351
 culantro_rpl,synth_cells,32775
 culantro_rpl,timed_endpoints,67222
-culantro_rpl,wire_length_um,706829
+culantro_rpl,wire_length_um,707292
 culantro_rpl_final,bench_nak_replay_cycles,6
 culantro_rpl_final,bench_rx_cycles_per_flit,2
 culantro_rpl_final,bench_tx_cycles_per_flit,2
