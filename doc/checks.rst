@@ -337,11 +337,12 @@ Release 1.1 (run r42) fails it too, on every set of both revisions: at SS 3,570 
 hold buffers stand between the pins and their registers and the pin nets are longer (run record,
 sections r41 and r42).
 
-Release 1.2 (run r45), whose inputs each drive a buffer beside the pin over a short net, passes it
-on every set of the final revision (worst optimism 2.77 ps at SS, ``tl_tx_data[710]`` hold) and
-fails it on every set of the base at two inputs under SRAM pair 3, ``phy_rx_data[237]`` and
-``phy_rx_data[241]``, 4 figures a set (worst optimism 12.84 ps at SS), whose pin nets the router left
-71 and 72 um long (run record, sections r43 to r45).
+Release 1.2 (run r47), whose inputs each drive a buffer beside the pin over a short net, passes it
+on every set of both revisions: worst optimism 4.23 ps at SS in the base (``phy_rx_data[156]`` hold)
+and 2.77 ps in the final (``tl_tx_data[710]`` hold). Its first build (run r45) failed it on every set
+of the base at two inputs under SRAM pair 3, ``phy_rx_data[237]`` and ``phy_rx_data[241]``, 4
+figures a set (worst optimism 12.84 ps at SS), whose pin nets the router had left 71 and 72 um long;
+the ECO now routes such nets again in the strip below the SRAMs (run record, sections r43 to r47).
 
 In shift mode the constraints hold ``scan_en`` at 1 by case analysis on the port. OpenSTA then
 disables the clock gates' unconditional clock arc, because the conditional arc that SE = 1 selects

@@ -371,11 +371,12 @@ Findings after sign-off
        gives the pin a lumped capacitance.
      - high
      - Every input drives a fixed buffer beside its pin, and the router
-       keeps the pin's net short (runs r43 to r45). Release 1.2 passes on
-       every set of the final revision; the base fails at two inputs whose
-       pin nets the router left 71 and 72 um long under SRAM pair 3, where
-       the integration notes ask the top to time hold flat.
-     - ``make check-models`` (base fails, in ``signoff/pending``), ``make
+       keeps the pin's net short (runs r43 to r45); the ECO routes a pin
+       net that still comes out long again on M2 to M4 in the strip below
+       the SRAMs (run r46c). Release 1.2 (run r47) passes on every set of
+       both revisions; its first build (r45) failed the base at two inputs
+       whose pin nets were 71 and 72 um long under SRAM pair 3.
+     - ``make check-models`` (both revisions pass, run r47), ``make
        test-check-models`` and ``make pin-nets``.
    * - P9
      - Sign-off's clock slew check failed on the final revision of run r44:
@@ -385,13 +386,14 @@ Findings after sign-off
      - high
      - The ECO holds register clock pins to the tree's 50 ps at SS and routes
        their nets again, bounded and first (``flow/eco.tcl``).
-     - Runs r44c and r45 (sign-off clocks: 33.3 ps at most on the final).
+     - Runs r44c, r45 and r47 (sign-off clocks: 33.3 ps at most on the
+       final, 36.3 ps on the base).
    * - P10
-     - The static drop on VDD rose from 1.67% to 2.21% (base) at the clock
+     - The static drop on VDD rose from 1.67% to 2.22% (base) at the clock
        root, beside which the tree stage places the isolation buffers of
        four SRAM branches (run r44).
      - low
      - None yet: spreading the buffers drew a new route with more long pin
        nets (run r44b). The drop is within the 3% limit, and the
        integration notes give the top's share.
-     - Sign-off ir (run r45).
+     - Sign-off ir (runs r45 and r47).

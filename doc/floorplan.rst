@@ -271,7 +271,7 @@ BUFx8_ASAP7_75t_R            636     the loads lie beyond an SRAM column
 BUFx12f_ASAP7_75t_L          7       three loads or more in the synthesized netlist
 ===========================  ======  ==================================================
 
-The counts are those of the base in release 1.2 (run r45; the final revision: 1,374, 737 and 7). A wire beyond
+The counts are those of the base in release 1.2 (run r47; the final revision: 1,374, 737 and 7). A wire beyond
 an SRAM column can be routed round the SRAMs, up to 280 um for a 50 um span (runs r43g and r43h),
 which broke the slew limit behind a BUFx4f. The inputs with three loads or more are the control
 inputs ``phy_tx_ready``, ``tl_rx_ready``, ``tl_tx_last``, ``rst_n`` and ``scan_en`` and two bits of
@@ -285,8 +285,13 @@ from the pin.
 
 The router is led to keep the pin nets short: before global and detailed routing each pin's net is
 bounded to 1.15 times the distance from pin to buffer plus 2 um and routed first (a hook of the
-router, see the tools folder). The ECO routes again a pin net that comes out longer than 1.5 times
-its bound. ``make pin-nets`` reports the routed wire of every input pin's net by group from
+router, see the tools folder). The bound is asked of the router, not forced: where the M6 tracks at
+the feet of a pair are taken, the global route can still take a pin net up over the SRAM, on M5 and
+M6, which the SRAMs leave free, and back (``phy_rx_data[237]`` and ``[241]`` in the base of run r45,
+71 and 72 um). A pin net that comes out longer than 1.5 times its bound is therefore routed again in
+the ECO without its old wire on M2 to M4, which keeps it in the strip below the SRAMs (section
+Routing). Holding every pin net under the SRAMs to those layers from global route on kept them all
+short, but left the feet of the third pair too full for the ECO's own reroutes (run r46a). ``make pin-nets`` reports the routed wire of every input pin's net by group from
 sign-off's extraction, with the longest ten.
 
 Placement
@@ -344,7 +349,7 @@ and routing and repair move the arrivals, hence the higher aim.
 1.1 the final revision's root-tapped branches put 637 hold buffers on the read data and added 56 ps
 to the mean clock arrival at SS. The isolation buffers of the branches tapped at the root stand
 beside the root's driver, four of them in the base, and with the root they make the worst spot of
-the static drop, 2.21% on VDD against 1.67% in release 1.1 (run r44). Spreading them drew a new
+the static drop, 2.22% on VDD in release 1.2 (run r47) against 1.67% in release 1.1 (run r44). Spreading them drew a new
 route with more long pin nets (run r44b), so they stay there; the drop is within its limit.
 
 A larger lead is not had from the tree alone: two more stages under every first-level branch gave
@@ -433,7 +438,13 @@ which the constraints do not carry and ``repair_design`` does not repair: a pin 
 a violation, and its net is routed again in the same way. In run r44 one leaf net of the final
 revision, which the router took over SRAM pair 3 to y = 51 um and back, gave a flop 61.0 ps at TT,
 over sign-off's 60 ps; with the check the ECO cleared it in its first round (run r44c). Each round
-routes in detail up to three times while violations remain.
+routes in detail up to three times while violations remain. A round that finds setup, hold and the
+limits clean but a pin net longer than 1.5 times its bound routes only those pin nets again, without
+their old wire, bounded and first, on M2 to M4 in the strip below the SRAMs, as a trial of the router
+that is taken back with its wiring if its passes leave a violation; the ECO then ends with the
+layout as it was. Such a net can push a neighbour up, which the next round routes the same way: in
+the base of run r47, round 3 routed ``phy_rx_data[241]`` and ``[237]`` in the strip and round 4
+``phy_rx_data[226]``.
 ``flow/final.tcl`` writes ``final.odb``, ``final.def`` and ``final.v`` and the routed timing
 reports.
 

@@ -5,9 +5,9 @@ Culantro-RPL is one flat hard block of 311.904 by 92.070 um, and a root complex 
 it, one per x16 root port. Every flit port sits on the south edge; the ring, reset and scan ports sit
 on the west edge; the supply pins are on M9 over the whole block. This page gives what the top level
 needs to place the copies, feed them, clock them and close timing to them. Unless a line says
-otherwise, every figure comes from run r45, the run of release 1.2 (``make release``: ``make signoff``
-on a clean clone of commit ``c8fcd2d``, then ``signoff run --release`` on both configurations; see the
-run record, section r45), and where the two revisions differ both are given. Releases 1.1 (run r42)
+otherwise, every figure comes from run r47, the run of release 1.2 (``make release``: ``make signoff``
+on a clean clone of commit ``c9f5664``, then ``signoff run --release`` on both configurations; see the
+run record, section r47), and where the two revisions differ both are given. Releases 1.1 (run r42)
 and 1.0 (run r37) had the same pins, outline, macros and grid, and other views.
 
 Outline and blockages
@@ -31,7 +31,7 @@ The pin file (``culantro_rpl.pins``) lists each of the 4,235 signal pins with it
 box in um. It is written from the base's floorplan and read by the final's, so it is one file for both
 revisions. ``make check-pins`` (``flow/check_pins.py``) compares each revision's LEF with its pin file
 and the final's pin file with the base's, and fails on any difference in name, edge, layer or box
-(beyond 0.5 nm); in r45 both comparisons found the 4,235 pins equal.
+(beyond 0.5 nm); in r47 both comparisons found the 4,235 pins equal.
 
 The GDS holds the kit's cell layouts under the routed DEF. The SRAM has no layout in the kit, so each of
 the eight ``fakeram_256x128`` instances is an empty cell in the GDS, and the top's DRC and LVS must take
@@ -61,9 +61,9 @@ uses this much of it (sign-off ir, with each SRAM drawing 4 mW at its centre):
 ==========  ====  ========  ==================================================  =======================
 revision    net   drop      worst at                                            share of the 3% budget
 ==========  ====  ========  ==================================================  =======================
-base        VDD   2.21%     15.5 mV, clock root ``clkbuf_0_clk`` at             0.74
+base        VDD   2.22%     15.5 mV, clock root ``clkbuf_0_clk`` at             0.74
                             (153.144, 9.720) um
-base        VSS   1.75%     12.2 mV, clock root ``clkbuf_0_clk`` at             0.58
+base        VSS   1.75%     12.3 mV, clock root ``clkbuf_0_clk`` at             0.58
                             (153.144, 9.990) um
 final       VDD   2.02%     14.1 mV, clock root ``clkbuf_0_clk`` at             0.67
                             (154.062, 10.800) um
@@ -71,7 +71,7 @@ final       VSS   1.67%     11.7 mV, SRAM 4 at (124.332, 48.624) um             
 ==========  ====  ========  ==================================================  =======================
 
 So the top's grid down to the M9 pins may drop at most 3% less the block's share at each copy, on each
-rail: 0.79% on VDD and 1.25% on VSS for the base, 0.98% and 1.33% for the final. Release 1.1 left
+rail: 0.78% on VDD and 1.25% on VSS for the base, 0.98% and 1.33% for the final. Release 1.1 left
 the top 1.33% on both rails of the base: the isolation buffers of four SRAM clock branches now stand
 beside the clock root and make its spot the worst (Floorplan, section Clock tree).
 
@@ -90,9 +90,9 @@ latest register; the last column is the port register furthest from the mean.
 ========  =========  ======  =================  =======================  ============================
 revision  clock      corner  mean arrival (ps)  registers, min to max    port registers off the mean
 ========  =========  ======  =================  =======================  ============================
-base      clk        SS      281.7              167.6 to 297.0           +14.9 ps (6,254 registers)
+base      clk        SS      281.7              167.6 to 297.6           +15.9 ps (6,254 registers)
 base      clk        TT      211.6              133.8 to 226.5           +13.1 ps
-base      clk        FF      172.2              107.7 to 186.3           +12.6 ps
+base      clk        FF      172.2              107.7 to 186.3           +12.5 ps
 base      ring_clk   SS      146.6              144.7 to 152.0           +5.4 ps (200 registers)
 base      ring_clk   TT      109.0              107.6 to 113.6           +4.6 ps
 base      ring_clk   FF      88.3               86.5 to 92.3             +4.0 ps
@@ -146,12 +146,12 @@ on sign-off's extraction; in shift mode with the clock gates open, as sign-off t
 ========  =======  ======  =====================================  ======================================
 revision  mode     corner  inputs, worst (ps)                     outputs, worst (ps)
 ========  =======  ======  =====================================  ======================================
-base      func     SS      25.5 (``phy_rx_data[905]``)            106.1 (``ring_out_data[15]``)
-base      func     TT      19.7 (``phy_rx_data[905]``)            71.5 (``ring_out_data[15]``)
-base      func     FF      13.4 (``phy_rx_data[905]``)            47.5 (``phy_tx_data[183]``)
-base      shift    SS      25.5 (``phy_rx_data[905]``)            106.1 (``ring_out_data[15]``)
-base      shift    TT      19.7 (``phy_rx_data[905]``)            71.5 (``ring_out_data[15]``)
-base      shift    FF      13.4 (``phy_rx_data[905]``)            47.5 (``phy_tx_data[183]``)
+base      func     SS      27.6 (``phy_rx_data[905]``)            106.1 (``ring_out_data[15]``)
+base      func     TT      20.3 (``phy_rx_data[905]``)            71.5 (``ring_out_data[15]``)
+base      func     FF      13.5 (``phy_rx_data[905]``)            47.4 (``phy_tx_data[183]``)
+base      shift    SS      27.6 (``phy_rx_data[905]``)            106.1 (``ring_out_data[15]``)
+base      shift    TT      20.3 (``phy_rx_data[905]``)            71.5 (``ring_out_data[15]``)
+base      shift    FF      13.5 (``phy_rx_data[905]``)            47.4 (``phy_tx_data[183]``)
 final     func     SS      26.3 (``phy_rx_data[905]``)            81.1 (``tl_rx_data[825]``)
 final     func     TT      14.5 (``ring_in_data[4]``)             54.1 (``tl_rx_data[825]``)
 final     func     FF      3.7 (``tl_tx_data[776]``)              38.5 (``tl_rx_data[825]``)
@@ -249,39 +249,38 @@ the setup and hold constraints, at an output the late and early clock-to-output 
 A model figure may be up to 28 ps pessimistic and up to 5 ps optimistic, and any figure outside
 these bounds fails, whatever its cause.
 
-Results of run r45, with 16,928 figures compared in each set. Every worst optimism is at an input's
+Results of run r47, with 16,928 figures compared in each set. Every worst optimism is at an input's
 hold constraint:
 
 ========  =========  =======  ===========================================  =======
 revision  set        outside  worst optimism                               verdict
 ========  =========  =======  ===========================================  =======
-base      func SS    4        12.84 ps (``phy_rx_data[241]``)               fail
-base      func TT    4        12.00 ps (``phy_rx_data[241]``)               fail
-base      func FF    4        11.07 ps (``phy_rx_data[241]``)               fail
+base      func SS    0        4.23 ps (``phy_rx_data[156]``)                pass
+base      func TT    0        3.93 ps (``phy_rx_data[237]``)                pass
+base      func FF    0        3.64 ps (``phy_rx_data[156]``)                pass
 final     func SS    0        2.77 ps (``tl_tx_data[710]``)                 pass
 final     func TT    0        2.73 ps (``tl_tx_data[710]``)                 pass
 final     func FF    0        2.48 ps (``tl_tx_data[710]``)                 pass
 ========  =========  =======  ===========================================  =======
 
-Each shift set gives the counts and extremes of the functional set at its corner. Release 1.1's
-models had 3,570 (base) and 3,743 (final) figures outside the bounds at SS, up to 60.2 and 56.3 ps
+Each shift set gives the counts and extremes of the functional set at its corner. The first build of
+release 1.2 (run r45) had 4 figures a set outside the bounds in the base, at ``phy_rx_data[237]`` and
+``phy_rx_data[241]`` (up to 12.84 ps optimistic at SS), whose pin nets were 71 and 72 um long; its
+final revision is the same layout as r47's. Release 1.1's models had 3,570 (base) and 3,743 (final) figures outside the bounds at SS, up to 60.2 and 56.3 ps
 optimistic.
 
 What the comparison shows, and what the top should do about it:
 
 * Every input but the clocks drives one buffer in the nearest free row place to its pin (Floorplan,
   section Boundary buffers), and the router keeps the pin's net short, so the model's lumped pin
-  capacitance stands for a short wire: 14 um of wire at the median in both revisions, and under
-  6.5 fF on every input pin net but two of the base's (``make pin-nets``).
-* The figures outside the bounds are the hold constraints, at both edges, of two inputs of the
-  base, ``phy_rx_data[237]`` and ``phy_rx_data[241]``, whose pins lie under SRAM pair 3 and whose
-  nets the router left 71 and 72 um long, round the crowded feet of the pair. At such an input the
-  model's hold constraint is below the block's, by up to the worst optimism in the table: the model
-  represents the pin by a capacitance, and under the neighbour's BUFx2 that lumped load takes longer
-  to drive than the routed net, whose resistance shields part of it. A top that times the block with
-  the models should time hold at these inputs flat, with the netlist and extraction, or keep the
-  worst optimism of the table as hold margin there. At every other port the models hold within their
-  bounds.
+  capacitance stands for a short wire: 14 um of wire at the median in both revisions, at most 36 um
+  (base) and 26 um (final), and under 7.2 fF on every input pin net (``make pin-nets``).
+* The model's error at an input grows with that wire: the model represents the pin by a capacitance,
+  and under the neighbour's BUFx2 that lumped load takes longer to drive than the routed net, whose
+  resistance shields part of it, so the model's hold constraint lies below the block's. At the 71 um
+  pin nets of run r45 that was 12.8 ps at SS; within the wire of r47 it stays under 4.3 ps, inside
+  the bound of 5 ps. A top can time the block from the models at every port, and needs no flat hold
+  timing at the inputs.
 * The pessimism on the setup side costs the top margin only.
 * The shift models equal the functional ones within 0.1 ps (the model writer times the same
   registers in both modes), and so does the block in shift mode once its clock gates pass the clock.

@@ -117,28 +117,30 @@ place of a bus bit's buffer, which drives those gates at once, so that the input
 buffer tree that the repair builds behind its BUFx12f. The other control inputs drive one or two
 gates, as a bus bit does.
 
-Setup slack of each control input at SS in the base of release 1.2 (run r45, sign-off's extraction,
-functional mode; the base of run r43o gave the same layout):
+Setup slack of each control input at SS in the base of release 1.2 (run r47, ``flow/input_slack.tcl``:
+OpenSTA on the routed netlist with sign-off's SS extraction and the functional constraints, the worst
+path from each input; on the block's worst path, from ``scan_in[32]``, it reads 30.6 ps where
+sign-off reads 31.4 ps):
 
 ===================  =====  ===================  ===========
 input                loads  boundary buffer      setup slack
 ===================  =====  ===================  ===========
-``phy_tx_ready``     3      BUFx12f_ASAP7_75t_L  51.1 ps
-``tl_rx_ready``      4      BUFx12f_ASAP7_75t_L  117.7 ps
-``tl_tx_last``       8      BUFx12f_ASAP7_75t_L  120.7 ps
-``rst_n``            8      BUFx12f_ASAP7_75t_L  111.2 ps
-``tl_tx_valid``      1      BUFx8_ASAP7_75t_R    41.2 ps
-``phy_rx_valid``     2      BUFx4f_ASAP7_75t_R   46.1 ps
-``phy_rx_last``      2      BUFx4f_ASAP7_75t_R   159.6 ps
-``phy_rx_good``      2      BUFx4f_ASAP7_75t_R   159.2 ps
-``phy_sb_link_up``   1      BUFx8_ASAP7_75t_R    205.8 ps
-``tl_tx_type[0]``    1      BUFx4f_ASAP7_75t_R   253.5 ps
+``phy_tx_ready``     3      BUFx12f_ASAP7_75t_L  52.2 ps
+``tl_rx_ready``      4      BUFx12f_ASAP7_75t_L  119.0 ps
+``tl_tx_last``       8      BUFx12f_ASAP7_75t_L  122.7 ps
+``rst_n``            8      BUFx12f_ASAP7_75t_L  112.5 ps
+``tl_tx_valid``      1      BUFx8_ASAP7_75t_R    43.2 ps
+``phy_rx_valid``     2      BUFx4f_ASAP7_75t_R   47.1 ps
+``phy_rx_last``      2      BUFx4f_ASAP7_75t_R   160.8 ps
+``phy_rx_good``      2      BUFx4f_ASAP7_75t_R   160.4 ps
+``phy_sb_link_up``   1      BUFx8_ASAP7_75t_R    206.9 ps
+``tl_tx_type[0]``    1      BUFx4f_ASAP7_75t_R   254.8 ps
 ``ring_rst_n``       2      BUFx4f_ASAP7_75t_R   1,310.1 ps
 ``ring_in_valid``    1      BUFx4f_ASAP7_75t_R   1,996.7 ps
 ===================  =====  ===================  ===========
 
-In the final revision of run r45 the worst setup path of the block starts at ``phy_tx_ready`` and
-runs through its BUFx12f to ``u_egress.spare_last``, at +15.6 ps.
+In the final revision of run r47 (the same layout as r45's) the worst setup path of the block starts
+at ``phy_tx_ready`` and runs through its BUFx12f to ``u_egress.spare_last``, at +15.6 ps.
 
 Transmit pipeline
 -----------------
@@ -423,7 +425,7 @@ further, so we keep 3. Throughput and the replay bound are the same at both
 values, as the testbench measures.
 
 The plan's 48,000 placed cells was an estimate. The routed blocks of release
-1.2 (run r45, ``make cell-breakdown``) hold 42,744 cells in the base and 42,604
+1.2 (run r47, ``make cell-breakdown``) hold 42,744 cells in the base and 42,604
 in the final revision, against 40,168 and 41,139 in release 1.1 (run r42) and
 44,586 and 44,654 in release 1.0 (run r37). Release 1.2 adds a boundary buffer
 at each of the 2,118 inputs other than the clocks (section Input boundary), a

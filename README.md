@@ -10,23 +10,27 @@ in-order flits to the transaction layer. It is one flat block in ASAP7 at
 
 ![Base revision, placed and routed](doc/layout.png)
 
-The picture is the base revision of release 1.2 (run r45), drawn by `flow/picture.tcl` with the
+The picture is the base revision of release 1.2 (run r47), drawn by `flow/picture.tcl` with the
 wires, grid and fillers hidden, so the eight SRAMs (green), the four logic streets and the placed
 cells show; it is reduced to 800 pixels. The final revision's picture is `doc/layout_final.png`.
 
-**Release 1.2, from run r45 on commit `c8fcd2d`.** The commits after it change documents and
-records only. `make release SIGNOFF_FLAGS=--record` on a clean clone of that commit (run r45,
-8,218 s) built the base and then the final revision from the RTL to GDS. Each ended in SIGNOFF
-PASS (`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), and `signoff run --release`
-passed on both configurations. Every own check passed on both (reset X-check, scan shift,
-floorplan, clocks, pin file and its bad inputs, the model check's bad inputs, for the final revision
-the frozen macros and grid) but one: the timing model check passes on every set of the final
-revision and fails on the base's at two inputs, `phy_rx_data[237]` and `phy_rx_data[241]` (4 figures
-a set, up to 12.8 ps optimistic at SS). It stands in `signoff/pending` (see Open findings), so `make`
-ended with an error. The run's sign-off record is `runs/signoff.csv`; the run record (runs, sections
-r43 to r45) has the attempts and the figures. What the top level needs to place the block, and the
-list of hand-off files of each revision with the target that writes them, are in
+**Release 1.2, from run r47 on commit `c9f5664`.** The commits after it change documents,
+records and a report script (`flow/input_slack.tcl`) only. `make release SIGNOFF_FLAGS=--record` on a clean clone of that commit (run r47,
+8,475 s) built the base and then the final revision from the RTL to GDS. Each ended in SIGNOFF
+PASS (`signoff/culantro_rpl.toml`, `signoff/culantro_rpl_final.toml`), `signoff run --release`
+passed on both configurations, and every own check passed on both (reset X-check, scan shift,
+floorplan, clocks, pin file and its bad inputs, the timing models on every set and the model
+check's bad inputs, for the final revision the frozen macros and grid), so `make` ended with exit
+0 and `signoff/pending` is empty. The run's sign-off record is `runs/signoff.csv`; the run record
+(runs, sections r43 to r47) has the attempts and the figures. What the top level needs to place the
+block, and the list of hand-off files of each revision with the target that writes them, are in
 [Integration](doc/integration.rst).
+
+Release 1.2 was first built from commit `c8fcd2d` (run r45). That build passed sign-off on both
+revisions, but the base's timing models failed at two inputs, `phy_rx_data[237]` and
+`phy_rx_data[241]` (up to 12.8 ps optimistic at SS), whose pin nets the router had left 71 and 72
+um long; run r47 replaces it. Its final revision is the same layout, and the base differs in the
+routes of three input pin nets under SRAM pair 3 (run record, sections r46 and r47).
 
 Releases 1.1 (run r42) and 1.0 (run r37) are rebuilt by `make release` from commits `4f22304` and
 `f23274c`.
@@ -35,24 +39,26 @@ Releases 1.1 (run r42) and 1.0 (run r37) are rebuilt by `make release` from comm
 
 For the top level, release 1.2 keeps the pins, the pin file, the outline, the macros and the supply
 grid of both revisions, and brings new views: netlist, extraction, DEF, GDS and timing models. The
-final revision's timing models hold within their bounds at every port and the base's at every port
-but two inputs, against 3,570 (base) and 3,743 (final) figures a set outside them in release 1.1. A
-top can now time the block from its models and time hold flat only at those two inputs of the base
+timing models of both revisions hold within their bounds at every port, against 3,570 (base) and
+3,743 (final) figures a set outside them in release 1.1, so a top can time the block from its models
 (Integration, section Timing models). The clock insertion, the hold slack at the ports and the scan
 chain order changed (Integration, sections Clocks, Port budgets and Scan).
 
 - Every input but the clocks drives one fixed buffer in the nearest free row place to its pin, and
   the router is led to keep the pin's net short: bounded to 1.15 times the pin-to-buffer distance
-  plus 2 um and routed first (Floorplan, section Boundary buffers; run record r43). The routed wire
-  of an input pin's net fell from 63 um (base) and 66 um (final) at the median to 14 um, and the
-  pin nets over 8 fF of wire from 1,501 and 1,596 to 2 (base) and none (final).
+  plus 2 um and routed first (Floorplan, section Boundary buffers; run record r43). A pin net under
+  an SRAM that the router still takes past its bound is routed again in the ECO, on M2 to M4 in the
+  strip below the SRAMs (run record r46). The routed wire of an input pin's net fell from 63 um
+  (base) and 66 um (final) at the median to 14 um, and the pin nets over 8 fF of wire from 1,501 and
+  1,596 to none.
 - Each SRAM's clock branch is chosen by its lead over the registers that launch into it and by the
   hold slack on its read data, isolated from the tree where the lead allows (Floorplan, section
   Clock tree). The final revision's functional hold buffers fell from 984 to 273 and its
   mean clock arrival at SS from 308 to 277 ps.
 - The ECO routes again, bounded and first, the nets that its repairs leave over a limit once routed,
-  the pin nets that came out long, and the nets of register clock pins over the tree's slew limit
-  (Floorplan, section Routing).
+  and the nets of register clock pins over the tree's slew limit, and once timing and limits are
+  clean it routes the pin nets that came out long in the strip, as a trial that it takes back if the
+  router leaves violations (Floorplan, section Routing).
 - `make pin-nets` reports the routed wire of every input pin's net by group, and `make
   cell-breakdown` counts the boundary buffers as a kind of their own.
 
@@ -60,7 +66,7 @@ Each release's figures from its own release run (the cell kinds from `make cell-
 
 | figure | 1.1 base | 1.2 base | 1.1 final | 1.2 final | source |
 |---|---|---|---|---|---|
-| setup at SS | +18.5 ps | +29.3 ps | +26.7 ps | +15.6 ps | sign-off slack |
+| setup at SS | +18.5 ps | +31.4 ps | +26.7 ps | +15.6 ps | sign-off slack |
 | hold at FF | +4.9 ps | +9.9 ps | +6.0 ps | +3.7 ps | sign-off slack |
 | shift mode, setup at SS | +636 ps | +547 ps | +664 ps | +589 ps | sign-off slack |
 | placed cells | 40,168 | 42,744 | 41,139 | 42,604 | sign-off size |
@@ -70,13 +76,13 @@ Each release's figures from its own release run (the cell kinds from `make cell-
 | repair buffers | 4,874 | 4,729 | 4,901 | 4,840 | `make cell-breakdown` |
 | clock tree buffers | 733 | 762 | 976 | 983 | `make cell-breakdown` |
 | power | 93.3 mW | 97.8 mW | 93.6 mW | 97.9 mW | sign-off power |
-| static IR drop | 1.67% | 2.21% | 1.67% | 2.02% | sign-off ir |
+| static IR drop | 1.67% | 2.22% | 1.67% | 2.02% | sign-off ir |
 | wire length | 686 mm | 707 mm | 679 mm | 709 mm | sign-off routing |
 | mean clock arrival at SS | 281 ps | 282 ps | 308 ps | 277 ps | `make check-clocks` |
 | least SRAM lead at FF | 53.8 ps | 53.0 ps | 67.4 ps | 54.0 ps | `make check-clocks` |
 | SLVT share | 2.65% | 2.22% | 2.79% | 2.71% | `make check-clocks` |
-| input pin nets: median and longest wire | 63 um, 176 um | 14 um, 72 um | 66 um, 185 um | 14 um, 26 um | `make pin-nets` |
-| model check at SS: figures outside, worst optimism | 3,570, 60.2 ps | 4, 12.8 ps | 3,743, 56.3 ps | 0, 2.8 ps (passes) | `make check-models` |
+| input pin nets: median and longest wire | 63 um, 176 um | 14 um, 36 um | 66 um, 185 um | 14 um, 26 um | `make pin-nets` |
+| model check at SS: figures outside, worst optimism | 3,570, 60.2 ps | 0, 4.2 ps (passes) | 3,743, 56.3 ps | 0, 2.8 ps (passes) | `make check-models` |
 
 Against release 1.1, release 1.2 keeps sign-off, shift timing, the port budgets, the port registers'
 spread within its limit, the SLVT share, DRC and LVS, the frozen outline, pins, macros and grid of
@@ -86,7 +92,7 @@ the final, the bench figures and the shift-link hold buffers within 500. These m
   1 keep their clock lead on branches with little read hold slack (run r44a tried the other way);
 - the port hold buffers did not fall, since a boundary buffer adds too little delay at FF to stand
   for the 25 ps that an input needs;
-- the static drop rose to 2.21% (base) and 2.02% (final) on VDD, within the 3% limit, at the clock
+- the static drop rose to 2.22% (base) and 2.02% (final) on VDD, within the 3% limit, at the clock
   root, where the isolation buffers of four SRAM branches stand beside it (run r44);
 - power rose by about 4.5 mW a revision, with the 2,118 boundary buffers;
 - the final's setup and hold slack at sign-off (+15.6 and +3.7 ps) lie below release 1.1's (+26.7
@@ -147,7 +153,7 @@ the base's outline (core 309.744 by 88.290 um, die 311.904 by 92.070 um), pins, 
 
 | target | limit | base | final | source |
 |---|---|---|---|---|
-| core clock, setup at SS | 941 ps | +29.3 ps | +15.6 ps | sign-off slack |
+| core clock, setup at SS | 941 ps | +31.4 ps | +15.6 ps | sign-off slack |
 | hold at FF | 0 | +9.9 ps | +3.7 ps | sign-off slack |
 | shift mode, setup at SS | 10 ns | +547 ps | +589 ps | sign-off slack |
 | TL transmit to PHY transmit | 5 cycles | 5 | 5 | bench `latency` |
@@ -156,10 +162,10 @@ the base's outline (core 309.744 by 88.290 um, die 311.904 by 92.070 um), pins, 
 | placed cells | about 48,000 (ceiling 96,000) | 42,744 | 42,604 | sign-off size |
 | utilization, base definition | 44% (final about 48%) | 44.02% | 44.30% | `make check-floorplan` |
 | SLVT share | 25% of cells | 2.22% | 2.71% | `make check-clocks` |
-| static IR drop | 3% a rail | 2.21% | 2.02% | sign-off ir |
+| static IR drop | 3% a rail | 2.22% | 2.02% | sign-off ir |
 | SRAM clock lead at FF | 40 ps | 53.0 ps | 54.0 ps | `make check-clocks` |
-| port registers around the mean arrival | 47 ps | 14.9 ps | 33.2 ps | sign-off clocks |
-| register clock slew at TT | 60 ps | 35.5 ps | 33.3 ps | sign-off clocks |
+| port registers around the mean arrival | 47 ps | 15.9 ps | 33.2 ps | sign-off clocks |
+| register clock slew at TT | 60 ps | 36.3 ps | 33.3 ps | sign-off clocks |
 | clock insertion at SS (mean) | | 282 ps | 277 ps | `make check-clocks` |
 | power | | 97.8 mW | 97.9 mW | sign-off power (SRAMs at 4 mW each) |
 | scan | 40 chains, at most 450 | 15,143 flops, shift passes | 15,212 flops, shift passes | `make scan-check` |
@@ -167,35 +173,26 @@ the base's outline (core 309.744 by 88.290 um, die 311.904 by 92.070 um), pins, 
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% | 100% lines, 99.6% branches | 100% lines and branches | sign-off coverage |
 | pins, LEF against pin file | equal | 4,235 equal | 4,235 equal, and equal to the base's | `make check-pins` |
-| timing models against the block | 5 ps optimistic, 28 pessimistic | 6 sets fail at 2 inputs | 6 sets pass | `make check-models` |
+| timing models against the block | 5 ps optimistic, 28 pessimistic | 6 sets pass | 6 sets pass | `make check-models` |
 | frozen outline, pins, macros, grid | unchanged | | equal | sign-off frozen, `make check-frozen` |
 
 ## Open findings
 
-Sign-off passes on both revisions of run r45. What is open is listed with its figure and cause;
-`signoff/pending` holds the one own check that fails:
+Sign-off and every own check pass on both revisions of run r47, and `signoff/pending` is empty.
+What is open is listed with its figure and cause:
 
-- Timing models at two inputs of the base (`check-models` in `signoff/pending`): `phy_rx_data[237]`
-  and `phy_rx_data[241]`, whose pins lie under SRAM pair 3 and whose nets the router left 71 and
-  72 um long, round the crowded feet of the pair, against a bound of about 22 um. Their hold
-  constraints in the models are up to 12.8 ps optimistic at SS (4 figures a set, the bound is 5 ps).
-  Every other input pin net of both revisions holds under 6.5 fF of wire, and the final revision's
-  models pass on every set. Four approaches were taken at these nets (run record r43): the boundary
-  buffers with the router's bound, routing the long pin nets again in the ECO (r43m to r43o), and
-  routing again 1,713 (r43p) or 691 (r43q) of their neighbours, which brought the pin nets within
-  their bounds on routes that did not close. The strip at the feet of the SRAM pairs holds the
-  escapes of every pin under the pair, and the pins, macros and grid are frozen. A top that uses the
-  base's models should time hold at those two inputs flat or keep 12.8 ps of hold margin there
-  (Integration, section Timing models).
 - The base's functional hold buffers: 681 against the aim of 400 (the final has 273). SRAMs 0 and 1
   have no clock branch that keeps both 52 ps of lead and 55 ps of read hold slack at the tree, so
   they keep the branch with the most lead (59.6 to 61.1 ps) and their read data takes 488 hold
   buffers in street 1. Taking the branch with the most read hold slack at the lead floor (run r44a)
-  saved 68 of them and drew a route with eight long pin nets instead of two.
-- Static IR drop: 2.21% (base) and 2.02% (final) on VDD, within the 3% limit, against 1.67% and
+  saved 68 of them and drew a route with eight long pin nets instead of two. Of the branches that the
+  tree stage tries for them, those that keep 52 ps of lead leave at most 34.5 ps (SRAM 0) and 22.5
+  ps (SRAM 1) of read hold slack, and those with 55 ps of read hold slack keep at most 33.0 and 39.0
+  ps of lead (run record r46, probe r46d).
+- Static IR drop: 2.22% (base) and 2.02% (final) on VDD, within the 3% limit, against 1.67% and
   1.60% in release 1.1. The worst spot is the clock root, beside which the tree stage places the
   isolation buffers of four SRAM branches (run r44). Spreading them drew a new route with 18 long
-  pin nets after the first ECO round (run r44b), so they stay; the top keeps 0.79% (base) and 0.98%
+  pin nets after the first ECO round (run r44b), so they stay; the top keeps 0.78% (base) and 0.98%
   (final) of the chip's budget on VDD.
 - Port hold buffers: 1,992 in the base and 1,888 in the final, in 1,698 and 1,636 chains, against
   1,747 and 1,718 in release 1.1. Their cause is the interface budget (a minimum input delay of 0 from the
@@ -205,9 +202,12 @@ Sign-off passes on both revisions of run r45. What is open is listed with its fi
   and +6.0 ps), within the same margins; its worst setup path runs from `phy_tx_ready` through its
   BUFx12f (Specification, section Input boundary). Its port registers spread 33.2 ps around the
   mean arrival at SS, against 10.5 ps in release 1.1 and the limit of 47 ps.
-- The ECO calls for a round while a pin net is over 1.5 times its bound, though routing such a net
-  again has not shortened it on its own (runs r43n, r43o): the base runs all six rounds with its
-  two long pin nets, which costs time only.
+- The pin nets under the SRAM pairs run in a strip whose feet are full: held to the strip from
+  global route on, every one of them stayed short but the base's ECO found no room for its own
+  reroutes there (run r46a), so the flow routes again in the strip only those that the router left
+  long, and a net so rerouted can push a neighbour up, as `phy_rx_data[226]` in r47, which the next
+  round routes again. A layout where the trial is taken back keeps its long pin nets, and the model
+  check would then fail on them.
 - The models leave out exceptions given with -through or -to (the ring's crossing bounds stay
   inside the block), and paths through an SRAM rest on its typical-only view: figures there are
   estimates at SS and FF.
