@@ -768,8 +768,8 @@ returns correct values. The copy returned by the cut snapshot is undefined.
 Both resets may be asserted together, and either may start or end in any
 cycle of the other clock.
 
-The ring handshakes do not depend on the ratio of the two clocks. They hold
-for any ``clk`` period from 941 ps to 10 ns against the 4 ns ``ring_clk``.
+The ring handshakes hold for any ``clk`` period from 941 ps to 2 ns against the
+4 ns ``ring_clk``.
 
 Scan
 ----

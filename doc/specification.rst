@@ -327,6 +327,14 @@ its synchronizer has filled. So the limits in use never depend on how many
 writes came before a reset of either domain, which a toggle alone would get
 wrong after an even number of writes.
 
+The limit crossing bounds the ``clk`` period T to 941 ps to 2 ns against the
+4 ns ``ring_clk``. Two limit writes lie at least two ring cycles, 8 ns, apart.
+The core loads the limits at most three core periods plus the crossing's 941 ps
+maximum delay after a toggle flip, and that load must land before a second
+write can change the held data: 3T + 941 ps < 8 ns, or T < 2.35 ns. Two flips
+8 ns apart must also have a core edge between them, or the core sees no change,
+which that bound already ensures. 2 ns leaves about 1 ns of the 8 ns as margin.
+
 Counters cross the other way through a request and acknowledge handshake. A
 write to ``SNAPSHOT`` toggles the request. The core copies all counters into a
 held snapshot and toggles its acknowledge. When the synchronized acknowledge
@@ -334,10 +342,9 @@ equals the request, the ring loads its shadow copy from the held snapshot and
 clears the busy bit. The ring's request toggle resets to zero. The core's
 request synchronizer and its acknowledge flop are the only core flops without
 a reset: with a reset on the acknowledge, a snapshot started just after a core
-reset returned stale counters once ``clk`` was slowed to 4.7 ns, because the
-ring could see request and acknowledge equal before the core had answered.
-Without it the two sides settle after a reset of either one at any clock
-ratio tried (``clk`` from 941 ps to 9 ns).
+reset returned stale counters in a run with ``clk`` at 4.7 ns, because the ring
+could see request and acknowledge equal before the core had answered. Without
+it the two sides settle after a reset of either one.
 
 Test and clock gating
 ---------------------
