@@ -279,7 +279,7 @@ expires, the link returns, the window is one slot from full, the PHY transmit
 skid is full, or a NOP holds the merge register.
 
 From a NAK at ``phy_rx`` to the first replayed beat at ``phy_tx``, with
-``phy_tx_ready`` high, takes 5 or 6 cycles and at most 8 (``nak_replay_cycles``,
+``phy_tx_ready`` high, takes 5 to 7 cycles and at most 8 (``nak_replay_cycles``,
 measured from the ``phy_rx`` transfer of the beat that carries the NAK to the
 ``phy_tx`` transfer of beat 0 of the first flit of the replay it starts). This
 holds at every phase of a new flit, a NOP and a replay.

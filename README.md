@@ -157,7 +157,7 @@ the base's outline (core 309.744 by 88.290 um, die 311.904 by 92.070 um), pins, 
 | hold at FF | 0 | +9.9 ps | +3.7 ps | sign-off slack |
 | shift mode, setup at SS | 10 ns | +547 ps | +589 ps | sign-off slack |
 | TL transmit to PHY transmit | 5 cycles | 5 | 5 | bench `latency` |
-| NAK (and selective NAK) to first resent beat | 8 cycles | 6 | 6 | bench `nak`, `selective` |
+| NAK (and selective NAK) to first resent beat, worst case | 8 cycles | 7 | 7 | specification, section NAK to replay (benches `nak` and `selective` measure 6) |
 | transmit and receive rate | 2.0 cycles a flit | 2.000, 2.000 | 2.000, 2.000 | bench `workload` |
 | placed cells | about 48,000 (ceiling 96,000) | 42,744 | 42,604 | sign-off size |
 | utilization, base definition | 44% (final about 48%) | 44.02% | 44.30% | `make check-floorplan` |
