@@ -189,7 +189,8 @@ number (1 after a core reset), stores its TLP bytes and type in the replay
 buffer, and sends it at ``phy_tx`` with its DLP filled in. With ``phy_tx_ready``
 high and no replay or NOP in the way, a beat that transfers at ``tl_tx`` in
 cycle 0 is presented at ``phy_tx`` in cycle 4, and both beats of a flit leave in
-consecutive cycles. The worst case over all states is 5 cycles
+consecutive cycles. The worst case over all states in which no replay or
+resend is pending or running and a replay-buffer slot is free is 5 cycles
 (``tx_latency_cycles``), measured per beat from its ``tl_tx`` transfer to its
 ``phy_tx`` transfer, with ``phy_tx_ready`` high and the two beats of each flit
 offered back to back.
@@ -206,7 +207,8 @@ ingress and ``tl_tx_ready`` falls once the ingress is full.
 Every flit sent carries in its DLP the newest acknowledge state of the
 receiver (see Receive): a NAK if one is owed, else an ACK of the last good
 in-order flit received. Until the first good payload flit (in order, duplicate
-or gap) since the core reset, the kind is none and the number is 0.
+or gap) since the core reset, the kind is none and the number is 0, except
+for an owed NAK, which is sent once with number 1023.
 
 NOP flits
 ~~~~~~~~~
@@ -287,7 +289,9 @@ holds at every phase of a new flit, a NOP and a replay.
 During a replay:
 
 * An ACK that retires flits at or beyond the next flit to be replayed moves the
-  replay past them. A replay with nothing left ends.
+  replay past them. A replay with nothing left ends. Beats that the read path
+  has already read (up to ``READ_AHEAD_BEATS``, and the rest of a flit begun)
+  still leave.
 * A NAK restarts the replay from the new A+1.
 * Either change takes effect at a flit boundary. A replayed flit is never split,
   so beat 0 of a flit is always followed by its own beat 1.
@@ -298,10 +302,10 @@ receiver drops duplicates.
 Replay timer, retraining and link-down
 --------------------------------------
 
-The replay timer counts cycles while flits are unacknowledged (U > 0), no
-replay is running, ``phy_sb_retrain_req`` is low, ``phy_sb_link_up`` is high and
-``phy_sb_link_down`` is low. It restarts from zero on any retirement, on its own
-expiry and when the last beat of a replay enters the egress. It expires when
+The replay timer counts cycles while flits are unacknowledged (U > 0), no replay
+is pending or running, ``phy_sb_retrain_req`` is low, ``phy_sb_link_up`` is high
+and ``phy_sb_link_down`` is low. It restarts from zero on any retirement, on its
+own expiry and when the last beat of a replay enters the egress. It expires when
 its count reaches or passes ``TIMER_LIMIT``, counts the expiry in
 ``TIMER_EXPIRIES`` and triggers a full replay. A limit lowered below the running
 count therefore expires in the cycle after the new limit is in use. The restart
@@ -315,7 +319,8 @@ At each trigger:
 
 * if the replay count is below 4, it increments and the replay starts, counted
   in ``REPLAYS``;
-* if it is 4, no replay is sent. The retrain count increments. If it now
+* if it is 4, no replay is sent. A replay already running goes on;
+  link-down stops it as below. The retrain count increments. If it now
   reaches or passes ``RETRAIN_LIMIT`` (a limit of 0 acts as 1),
   ``phy_sb_link_down`` rises.
   Otherwise ``phy_sb_retrain_req`` rises and the retraining is counted in
@@ -323,26 +328,31 @@ At each trigger:
 
 So four full replays are sent without progress before the first retrain
 request. While ``phy_sb_retrain_req`` is high or ``phy_sb_link_up`` is low, the
-timer and both counts hold and no replay is triggered; ACKs still retire flits.
+timer does not count and no trigger is taken, but ACKs still retire flits, a
+retirement still restarts the timer and clears both counts, and new flits and
+NOPs still leave while ``phy_tx_ready`` is high. Replay control acts on
+``phy_sb_link_up`` one cycle after the edge that samples it.
 
 Retrain handshake. The PHY holds ``phy_sb_link_up`` low for the whole of a
-retraining. ``phy_sb_retrain_req`` stays high until ``phy_sb_link_up`` is seen
-low, and falls in the next cycle. When ``phy_sb_link_up`` rises again, the
-replay count clears (the retrain count does not), and if flits are stored, one
-full replay is triggered, which counts as the first replay of the new round. A
-fall of ``phy_sb_link_up`` without a request (the PHY retraining on its own) is
-handled the same way.
+retraining. ``phy_sb_retrain_req`` falls at the first rising edge after its rise
+at which ``phy_sb_link_up`` is sampled low. When ``phy_sb_link_up`` rises again,
+the replay count clears (the retrain count does not), and if flits are stored,
+one full replay is triggered, which counts as the first replay of the new round.
+A fall of ``phy_sb_link_up`` without a request (the PHY retraining on its own)
+is handled the same way.
 
 Link-down. ``phy_sb_link_down`` stays high until ``rst_n``. From the cycle after
 it rises:
 
 * ``tl_tx_ready`` falls at the next flit boundary of ``tl_tx``. A flit whose
   beat 0 was accepted has its beat 1 accepted and discarded.
-* The stored flits are abandoned. No replay or new flit enters the egress,
-  and the timer stops. A flit already in the egress still leaves, so at most
-  one payload flit is first presented at ``phy_tx`` after link-down rises. With
-  ``phy_tx_ready`` high it starts in the first cycle after the rise. NOP flits
-  still carry ACKs.
+* The stored flits are abandoned. ACKs and NAKs received after link-down are
+  still judged and counted against the flits held, and start nothing. No replay
+  or new flit enters the egress, and the timer stops. A flit already in the
+  egress still leaves, so at most one payload flit is first presented at
+  ``phy_tx`` after link-down rises. With ``phy_tx_ready`` high it starts in the
+  first cycle after the rise in which no beat 1 of an earlier flit still waits
+  at the port. NOP flits still carry ACKs.
 * Nothing more is delivered to the TL. A flit already offered or partly
   accepted at ``tl_rx`` is completed, so the TL must take its remaining beat.
   Later flits are discarded. ``phy_rx_ready`` stays high.
@@ -379,13 +389,13 @@ verdict. Both beats of a delivered flit reach ``tl_rx`` in order, and both beats
 of a dropped flit are discarded, so the TL never sees a duplicate, a gap or
 half a flit.
 
-NAK owed. A bad flit or a gap makes one NAK owed, with number R, unless a NAK
-has already been sent since the last in-order delivery, or one is owed, or a
-NAK flit is filled and still waits for the PHY. A NAK counts as sent when its
-DLP is filled, as beat 1 enters the PHY transmit skid. The NAK goes out in
-exactly one flit, counted in ``NAKS_SENT``. Later flits carry an ACK of R
-until the next in-order delivery, which re-arms the NAK. An owed NAK is never
-dropped for an ACK.
+NAK owed. A bad flit or a gap makes one NAK owed, with number R as it stands
+when its DLP is filled, unless a NAK has already been sent since the last
+in-order delivery, or one is owed, or a NAK flit is filled and still waits for
+the PHY. A NAK counts as sent when its DLP is filled, as beat 1 enters the PHY
+transmit skid. The NAK goes out in exactly one flit, counted in ``NAKS_SENT``.
+Later flits carry an ACK of R until the next in-order delivery, which re-arms
+the NAK. An owed NAK is never dropped for an ACK.
 
 ACK owed. An in-order delivery or a duplicate makes an ACK owed. Any flit sent
 clears it, since every flit carries the ACK state.
@@ -457,7 +467,8 @@ Registers
      - RW
      - 0x0000
      - a write of any value takes a snapshot of all counters; bit 0 reads 1
-       until the snapshot has arrived
+       until the snapshot has arrived; bits 15..1 read 0; a write while bit 0
+       reads 1 takes one more snapshot after the one in progress
    * - 0x10
      - ``NAKS_SENT``
      - R
@@ -561,10 +572,12 @@ The transmitter remembers the number M of the last flit that a selective NAK
 asked for, and whether a send of M has left since (flag L). L is set at the end
 of the cycle in which beat 0 of a payload flit numbered M transfers at
 ``phy_tx``, whichever send carries it (the resend, or a full replay). A
-selective NAK processed in that same cycle still sees L low. M is forgotten
-when flit M retires, when a full replay starts for a NAK, a timer expiry or the
-return of the link, when ``phy_sb_link_down`` rises, and on a core reset. While
-M is remembered, every flit older than M has retired, so M is always A+1.
+selective NAK processed in that same cycle still sees L low. A send in the cycle
+in which a selective NAK sets M, or a repeat clears L, leaves L low. M is
+forgotten when flit M retires, when a full replay starts for a NAK, a timer
+expiry or the return of the link, when ``phy_sb_link_down`` rises, and on a core
+reset. While M is remembered, every flit older than M has retired, so M is
+always A+1.
 
 A resend is requested by a selective NAK and waits in a request list of two
 entries. It is *pending* until the SRAM read of its beat 0 issues, and
@@ -739,7 +752,8 @@ only if its ``*_last`` is high (the tail of a flit cut by the reset). A first
 beat with ``*_last`` low is beat 0 of a new flit and is kept. In general, a
 beat with ``*_last`` high where beat 0 is expected is discarded, and a beat with
 ``*_last`` low where beat 1 is expected ends the flit before it, which is
-discarded, and starts a new one.
+discarded, and starts a new one. A flit discarded for framing at ``phy_rx`` is
+not counted and owes no NAK.
 
 A ring reset alone returns ``TIMER_LIMIT``, ``RETRAIN_LIMIT`` and the snapshot
 copy to their reset values, drops any frame in flight, and sends the default

@@ -286,9 +286,11 @@ newest flit. Every trigger counts. At a count of ``REPLAY_LIMIT`` (4) the end
 retrains instead: the running replay stops and no resend is requested until a
 free "link returns" step clears the count, M and the pending entry and starts
 one full replay. While retraining, the end sends no new, replayed or resent
-flit. The block differs here only in what reaches a PHY that is retraining: a
+flit. The block differs here in what reaches a PHY that is retraining: a
 resend requested before the retrain request may still be sent, and the list
-clears when the link returns, which the model's link-return step covers.
+clears when the link returns, which the model's link-return step covers. The
+block also lets a replay already running at the trigger go on to its end,
+which the models do not cover.
 
 Numbers, duplicate range, slots and losses are as in the base model (1 to 5,
 1 to 2, 2 slots). The ``messages_selective`` and ``messages_repeat`` runs carry
@@ -390,9 +392,11 @@ them, and none of them is contradicted by a run:
   flit committed in the same cycle;
 * a trigger at a replay count of 4 clears the pending entry and stops the
   running replay. M stays until the link returns;
-* an expiry in the cycle of a repeat gives one full replay, and M stays;
-* beat 0 of M leaving ``phy_tx`` in the cycle in which M is set does not set
-  L.
+* an expiry in the cycle of a repeat gives one full replay, and M stays.
+
+The models also let beat 0 of M leaving ``phy_tx`` in the cycle in which M is
+set leave L low, which the interface, section Remembered flit, states for the
+block.
 
 Fault runs
 ~~~~~~~~~~
