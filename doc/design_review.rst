@@ -298,9 +298,8 @@ Findings after sign-off
        replay, saw ``tl_tx_ready`` low between the new flit's beats until the
        replay ended; the probe was not among the runs.
      - low
-     - The interface states the rule: ready may stay low between the new
-       flit's beats until a replay ends that became pending in the cycle of
-       the abandoned beat 0 or of the new beat 0.
+     - The interface document states when ready may stay low between the new
+       flit's beats (section "Full replay").
      - Bench ``errors`` (an abandoned beat 0 at 12 offsets after a NAK that
        replays 18 flits).
    * - P2

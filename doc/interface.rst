@@ -269,16 +269,16 @@ sent too. While a replay is pending or running, no new flit starts, a new
 beat 0 waits in the ingress skid, and ``tl_tx_ready`` falls at the next flit
 boundary of ``tl_tx``.
 
-``tl_tx_ready`` never falls between the two beats of a flit that the TL sends
-by the stream rules. After a framing error at ``tl_tx`` (a beat 0 where beat 1
-is due), ready may stay low between the beats of the new flit until a replay
-ends that became pending in the cycle of the abandoned beat 0 or of the new
-beat 0. A replay is pending from the second cycle after the ``phy_rx``
-transfer of the beat that carries its NAK. At a flit
-boundary it may also be low for a cycle or two while a whole flit waits in the
-ingress and may not start in the next cycle: when a NAK arrives, the timer
-expires, the link returns, the window is one slot from full, the PHY transmit
-skid is full, or a NOP holds the merge register.
+``tl_tx_ready`` never falls between the two beats of a flit that the TL sends by
+the stream rules. After a framing error at ``tl_tx`` (a beat 0 where beat 1 is
+due), ready may stay low between the beats of the new flit while a flit accepted
+before it waits for ``phy_tx``, and until a replay ends that became pending in
+the cycle of the abandoned beat 0 or of the new beat 0. A replay is pending from
+the second cycle after the ``phy_rx`` transfer of the beat that carries its NAK.
+At a flit boundary it may also be low for a cycle or two while a whole flit
+waits in the ingress and may not start in the next cycle: when a NAK arrives,
+the timer expires, the link returns, the window is one slot from full, the PHY
+transmit skid is full, or a NOP holds the merge register.
 
 From a NAK at ``phy_rx`` to the first replayed beat at ``phy_tx``, with
 ``phy_tx_ready`` high, takes 5 to 7 cycles and at most 8 (``nak_replay_cycles``,

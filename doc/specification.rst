@@ -190,8 +190,9 @@ SRAM enable sees an adder or a sequence compare. ``tl_tx_ready`` falls only at
 a flit boundary, and there also for a cycle or two while a whole flit waits
 that may not start next cycle (a NAK arriving, a timer expiry, the link
 returning, the window one slot from full, the PHY skid full or a NOP in the
-merge register). So a flit whose beat 0 has been taken always gets its beat 1
-in, and waits whole.
+merge register). The one exception is the flit after a framing error at
+``tl_tx`` (interface document, section "Full replay"). So a flit whose beat 0
+has been taken always gets its beat 1 in, and waits whole.
 
 We keep no spare transport stage between the merge register and the port,
 since with the NOP case the bench's worst case already reads 5.
